@@ -1,0 +1,126 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements, by
+working concrete cases through it. A second reading of the plan added
+cases 12 to 14. Each row gives the failing case, the fix now in the
+specification, and the test or run that covers it. Bench runs are named as
+in ``design.json`` (``test=NAME``), and model checks as ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - 1
+     - Only control state is reset, so the first check after reset compares
+       against unknown expected sums and checkpoints. After a drain with
+       clear, a restore brings back the previous GEMM's C.
+     - serious
+     - A clear zeroes C, every checkpoint bank, the expected sums and their
+       copy. It runs after reset before ``op_ready`` rises, and after the
+       last read of a drain with clear.
+     - ``test=drain_clear`` (mismatch in the first microbatch after reset
+       and after a drain with clear); ``make model`` (clear then fault);
+       four-state simulation after reset (not yet run)
+   * - 2
+     - A mismatch that the data causes is replayed for ever: rows 256 and 1
+       give a BF16 checksum of 256, a later row of -256 leaves an actual
+       column sum of 1 against an expected 0.
+     - serious
+     - The sequencer counts replays of a microbatch and at the configured
+       limit commits the failing columns and reports a forced commit. The
+       specification gives the false-mismatch rate for each shift.
+     - ``test=repeated``; ``make model`` (progress under a persistent
+       mismatch); ``model/false_mismatch.py``
+   * - 3
+     - A NaN or infinity passes a plain bound: ``|NaN - x| > b`` is false,
+       and the bound for an infinite sum overflows.
+     - serious
+     - Classes are compared first, and the bound is a bit position on
+       integer exponents.
+     - ``test=special``
+   * - 4
+     - A registered ``op_ready`` takes one more beat after the last, so the
+       check time reads 1 and the beat can join the replay.
+     - serious
+     - The ready flop's next state sees the last beat's transfer at the pins.
+       Beats in recovery are dropped until the restore beat.
+     - bench assertion in every run (no transfer in the cycle after a last
+       beat); ``test=mismatch``; ``FIGURE check_cycles`` in
+       ``test=workload``
+   * - 5
+     - A restore with the old mask replays a column that has already been
+       committed, which adds the microbatch to it twice.
+     - moderate
+     - The sequencer restores the mask it kept. Another mask is a protocol
+       error.
+     - ``test=protocol`` (stale mask); ``make model``
+   * - 6
+     - Restore and clear have no write path into the register file, and a
+       restore through the lane turns -0 into +0.
+     - minor
+     - Each entry has a 2:1 multiplexer with zero gating, counted in the
+       register file's area.
+     - ``test=mismatch`` (restore of -0); tile bench
+       ``test=commit``; register file area report (not yet run)
+   * - 7
+     - The tile outline leaves no room for the scan swap and growth.
+     - moderate
+     - The tile is sized from the synthesized area with the swap and growth,
+       and 58% is judged on the routed tile.
+     - floorplan check on the placed tile; routed utilization (not yet run)
+   * - 8
+     - A tile closed at +2 ps of hold reads negative in flat timing, and a
+       view written with ``set_driving_cell`` is optimistic.
+     - moderate
+     - Hold is repaired about 10 ps beyond the uncertainty, views are
+       written one corner a session without a driving cell.
+     - flat timing of the top at FF in both modes (not yet run)
+   * - 9
+     - Three tile columns would trade throughput for a cell estimate.
+     - moderate
+     - Four tile columns stay. The first synthesis corrects the planned
+       size instead.
+     - first synthesis cell counts in ``runs/``
+   * - 10
+     - Shift-mode hold gets no repair when the flow holds ``scan_en``.
+     - moderate
+     - The flow times one SDC with ``scan_en`` free. Sign-off's modes keep
+       their case analysis.
+     - ``signoff`` timing in ``shift`` at FF; scan shift simulation (not yet
+       run)
+   * - 11
+     - A ``drain_ready`` registered at its pin repeats a beat or halves the
+       rate, and ``status_ready`` had no budget.
+     - minor
+     - ``drain_ready`` and ``status_ready`` drive their output registers'
+       enables. ``status_ready`` has 765 ps.
+     - ``test=backpressure``
+   * - 12
+     - A forced commit leaves the expected sum wrong, so a harmless
+       data-caused mismatch fails every later check of that column, and a
+       real fault during those replays is committed.
+     - serious
+     - A forced commit loads the failing columns' expected sums and copies
+       with the actual sums just compared.
+     - ``test=repeated`` (clean microbatch after the forced commit, then a
+       real fault)
+   * - 13
+     - An infinite column operand with mixed-sign rows gives an actual NaN
+       against an expected infinity, a pair the class rules left open.
+     - moderate
+     - The class table covers every pair. NaN against infinity passes and
+       marks the column as not finite.
+     - ``test=special``
+   * - 14
+     - When ``drain_ready`` falls, rows already read keep moving through the
+       tile chains and the south channel, and nothing holds them.
+     - serious
+     - The drain collector has a buffer for the whole read-to-port latency,
+       and the sequencer reserves a place before each read.
+     - ``test=backpressure``; ``test=reset`` (reset inside a drain)

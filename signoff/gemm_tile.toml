@@ -1,0 +1,44 @@
+# gemm_tile sign-off configuration
+include = "signoff/gemm_tile.limits.toml"
+design = "designs/gemm_tile.json"
+
+[files]
+synth = "build/flow/gemm_tile/1_synth.v"
+odb = "build/flow/gemm_tile/final.odb"
+gds = "build/flow/gemm_tile/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/gemm_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gemm_tile.sdc"]
+
+# Port budgets
+# Every pin is registered on both sides, and the tile takes 30% of the
+# period on its side (plan, Budgets). The rest is the channel's.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.823]
+output_ns = [0.0, 0.823]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched after placement; the RTL ties scan_out low"

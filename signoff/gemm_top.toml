@@ -1,0 +1,24 @@
+# gemm_top sign-off configuration
+include = "signoff/gemm_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/gemm_top/1_synth.v"
+odb = "build/flow/gemm_top/final.odb"
+gds = "build/flow/gemm_top/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/gemm_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gemm_top.sdc"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own scan flops are swapped and stitched after placement; the RTL ties their scan_out low"
