@@ -66,8 +66,10 @@ in ``design.json`` (``test=NAME``), and model checks as ``make model``.
      - minor
      - Each entry has a 2:1 multiplexer with zero gating, counted in the
        register file's area.
-     - ``test=mismatch`` (restore of -0); tile bench
-       ``test=commit``; register file area report (not yet run)
+     - ``test=mismatch`` (an expected sum of -0 committed, restored and
+       replayed; entries cannot hold -0, see the specification's False
+       mismatches); tile bench restore runs; register file area report (not
+       yet run)
    * - 7
      - The tile outline leaves no room for the scan swap and growth.
      - moderate

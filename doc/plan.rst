@@ -248,8 +248,26 @@ missing count of its microbatch is an error there.
 False mismatches
 ~~~~~~~~~~~~~~~~
 
-The rate of fault-free checks that mismatch, from the reference model, is
-given here for each shift once the model has measured it.
+The table gives the share of fault-free checks that mismatch, from
+``model/false_mismatch.py``: 50,000 microbatches of 64 beats, each checked
+first after a clear, with every row and column value drawn from N(0, 1) and
+rounded to the nearest E4M3 value.
+
+=======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+Shift    -8      -7      -6      -5      -4      -3      -2      -1      0       1       2 to 15
+=======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+Rate     99.9%   96.0%   79.7%   54.0%   31.7%   17.0%   8.6%    3.9%    1.6%    0.39%   0
+=======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+
+The rate at shift 1 is good to about 14% of its value. At shift 2 and above
+no finite pair can mismatch, because ``|a - x|`` is always below
+``2^(e - 125)``, so the check finds faults only at shift 1 or below. The
+reset value of 0 is a compromise that replays about one microbatch in 60
+for data like this.
+
+Entries never hold -0 or a flushed value. Every product of two FP8 values
+is a multiple of ``2^-32``, so a nonzero entry is at least that large, and a
+zero dot product is +0. Only the expected sums can flush or overflow.
 
 Tile
 ----

@@ -1,0 +1,45 @@
+# Blairmore-GEMM build and checks
+SHELL   := /bin/bash
+PYTHON  ?= python3
+SIGNOFF ?= signoff
+export TMPDIR ?= /tmp
+
+.PHONY: all ci model-test cases cases-check bench bench-tile bench-top \
+	mutants mutants-tile mutants-top early early-tile early-top floorplan-check signoff
+
+all: ci
+
+include flow/flow.mk
+include formal/model.mk
+
+# Reference model
+model-test:
+	$(PYTHON) -m unittest discover -s model -p 'test_*.py'
+
+cases:
+	$(PYTHON) model/make_cases.py tests/cases
+
+# The committed cases must be what the generator writes today.
+cases-check:
+	rm -rf build/cases && mkdir -p build/cases
+	$(PYTHON) model/make_cases.py build/cases
+	diff -r -q tests/cases build/cases
+
+# Function: each --only run gets a folder of its own, since a run empties it
+bench: bench-tile bench-top
+
+bench-tile:
+	$(SIGNOFF) run signoff/gemm_tile.toml --only lock,design,bench --out build/signoff/gemm_tile.bench
+
+bench-top:
+	$(SIGNOFF) run signoff/gemm_top.toml --only lock,design,bench --out build/signoff/gemm_top.bench
+
+mutants: mutants-tile mutants-top
+
+mutants-tile:
+	$(SIGNOFF) run signoff/gemm_tile.toml --only mutants --out build/signoff/gemm_tile.mutants
+
+mutants-top:
+	$(SIGNOFF) run signoff/gemm_top.toml --only mutants --out build/signoff/gemm_top.mutants
+
+ci: model-test cases-check bench mutants flow-ci early floorplan-check
