@@ -11,6 +11,7 @@ all: ci
 
 include flow/flow.mk
 include formal/model.mk
+include checks/checks.mk
 
 # Reference model
 model-test:

@@ -338,7 +338,24 @@ Kind     Token           Tile action
 Data bits [32p+31:32p] belong to lane ``p``. The top feeds the first tile row
 a column-sum token of +0 after ``ctl_end``, and drain requests whose hop count
 is the target's tile row, so every drain read returns after the same
-latency.
+latency. A column-sum token keeps its tag, a drain request that arrives with
+0 hops leaves as drain data with its tag unchanged, and a token of kind 3 is
+dropped.
+
+============================================  ============================
+Tile latency                                  Cycles
+============================================  ============================
+``ctl_end`` to the first row's column sums    20 to 26 (26 for a padded
+                                              group behind a full one)
+column-sum token, input to output             5, once the local sums are
+                                              ready
+drain token, input to output                  exactly 2
+============================================  ============================
+
+An arriving column-sum token waits in the chain input register until the
+tile's own sums are ready. The formats of a group are taken from its first
+beat, and a command acts at the end of the cycle in which it sits in the
+tile's input register.
 
 Top
 ---
@@ -360,13 +377,48 @@ An operand beat is in the tile's input register four cycles after the pin:
 pin flops (1), router register (2), trunk register (3), tile input register
 (4). The ready flop's next state also sees ``op_valid & op_ready & op_last``
 at the pins through one gate, so nothing is taken in the cycle after the last
-beat.
+beat. A beat taken in the cycle after a drain or clear packet waits in the
+skid register until the drain and clear are done.
+
+The check of a microbatch of eight beats takes 53 cycles from the transfer
+of its last beat, and 56 for a length of 4n + 1, as measured by the bench's
+workload and odd-length runs:
+
+=======  =========================================================
+Cycle    Event
+=======  =========================================================
+4        last beat in the tile input registers
+42       column-sum token leaves the bottom tile (45 for 4n + 1)
+44       through the two south-channel stages
+45       actual sums captured in the collector
+51       comparator result (one unit a tile column, four columns in
+         turn)
+52       commit, restore or recovery commands registered
+54       commands in the tile input registers, ``op_ready`` high
+=======  =========================================================
+
+The status word leaves the sequencer at the check decision and reaches the
+port three cycles later, in the cycle in which ``op_ready`` rises. The
+sequencer holds one status credit, so a word that would find the port full
+holds the check decision back.
+
+The drain buffer has 16 entries, and with the drain register the sequencer
+holds 17 credits. That is the whole credit loop: the sequencer register, the
+trunk, eight cycles through four tiles, two south-channel stages, the buffer,
+the drain register, and three cycles of credit return. With 16 credits a
+drain took 67 cycles for its 64 beats, so 17 is the least for one beat a
+cycle.
 
 Reset
 -----
 
 The reset is synchronous. ``rst_n`` is taken by a pin flop and passes through
-a trunk register to each tile's input register, three stages in all. Only
+a trunk register to each tile's input register, three stages in all. The
+flops behind ``op_ready``, ``drain_valid`` and ``status_valid`` also see the
+raw pin, so the ports offer and take nothing in any cycle of a reset. The
+sequencer waits four cycles after the top leaves reset, one more than the
+tiles need, and then runs the clear; ``op_ready`` first rises nine cycles
+after ``rst_n`` rises. Only
 control state is reset, and the datapath and entries are zeroed by the clear
 that follows. ``rst_n`` must stay low for at least four cycles, so that every
 stage is in reset in the same cycle and no token or command in flight
