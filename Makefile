@@ -44,3 +44,12 @@ mutants-top:
 	$(SIGNOFF) run signoff/gemm_top.toml --only mutants --out build/signoff/gemm_top.mutants
 
 ci: model-test cases-check bench mutants flow-ci early floorplan-check
+
+# Constraints and taps before routing
+early: early-tile early-top
+
+early-tile: $(TILE)/7_stitch.odb
+	$(SIGNOFF) run signoff/gemm_tile.toml --early $< --out build/signoff/gemm_tile.early
+
+early-top: $(TOP)/1_synth.v
+	$(SIGNOFF) run signoff/gemm_top.toml --early $< --out build/signoff/gemm_top.early

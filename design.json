@@ -53,7 +53,7 @@
       "+test=formats +passes=4",
       "+test=mismatch +passes=4",
       "+test=repeated +passes=4",
-      "+test=special +passes=4",
+      "+test=special +passes=6",
       "+test=drain_clear +passes=4",
       "+test=odd_lengths +case=odd_lengths,basic +passes=3",
       "+test=protocol +case=protocol,stale_mask +passes=3",

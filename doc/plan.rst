@@ -437,6 +437,38 @@ flow itself times one SDC at 1.176 ns with ``scan_en`` free, because with it
 held the scan-in hold checks drop out and the gated branches go untimed, so
 the shift paths would get no hold repair.
 
+Sizes and floorplan
+-------------------
+
+The first synthesis of each level corrected the plan's estimates. The tile
+came to 30,444 cells (3,731 um2, 3,502 flops and 29 clock gates) against an
+estimate of 26,600. The top's own logic came to 50,359 cells against 19,800,
+because the two checksum lanes (about 12,300 cells each, most of it the
+eight-term dot product and the transpose buffer), the drain buffer and
+collector (7,600) and the comparator (7,600) are larger than planned. So the
+whole block is about 16 x 30,400 + 50,400 = 537,000 cells, not 445,000. Both
+counts stay under the specification's cell limits (53,200 for the tile and
+39,600 for the top's own cells, each with the usual factor of 1.5 for a
+synthesized netlist). The architecture keeps four tile columns, since no
+area limit calls for three.
+
+The tile is square. Its core is sized from the synthesized area so that the
+routed tile sits at 58% (cells and taps over the core): the scan swap adds
+0.073 um2 a flop, placement and the clock tree add about 8% more, and a tap
+stands every 25 um of row. With 3,731 um2 and 3,502 flops that gives a
+scan netlist of 3,987 um2, a routed estimate of 4,306 um2 and a core of
+86.94 um (die 89.10 um). The placed tile sits at 52% and grows to its target
+through the tree and routing. Operands, control and the chain input enter on
+the north edge, and the chain output leaves on the south edge. The tile
+routes on M1 to M6 and has its supply pins on M6.
+
+The top is 1.1 times as wide as it is tall. Its 4 x 4 tile array sits in
+the east part with channels of at most 12 um, the operand port, router and
+checksum lanes fill a west strip, and the comparator, collector and the
+drain and status registers a south strip. Operand pins are on the west edge,
+drain and status pins on the east edge. Signals route on M1 to M7, and power
+on M8 and M9 reaches the tiles' M6 supply through M7.
+
 Budgets
 -------
 

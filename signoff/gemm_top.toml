@@ -22,3 +22,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own scan flops are swapped and stitched after placement; the RTL ties their scan_out low"
+
+# Tile
+# Views come from the tile's own flow. Until the tile is routed they are
+# written from its placed database with ideal clocks.
+[[macro]]
+name = "gemm_tile"
+lef = "build/flow/gemm_tile/views/gemm_tile.lef"
+gds = "build/flow/gemm_tile/final.gds"
+lib = { slow = "build/flow/gemm_tile/views/gemm_tile_slow.lib", fast = "build/flow/gemm_tile/views/gemm_tile_fast.lib" }

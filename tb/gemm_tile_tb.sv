@@ -120,6 +120,7 @@ module gemm_tile_tb;
   // expected values only move with the placement.
   int lane_of [4];
   int row_of [4];
+  bit placement;
 
   // driver state
   logic [31:0] random_state;
@@ -189,6 +190,7 @@ module gemm_tile_tb;
       lane_of[n] = n;
       row_of[n] = n;
     end
+    placement = !identity;
     if (identity)
       return;
     for (int n = 3; n > 0; n--) begin
@@ -348,8 +350,66 @@ module gemm_tile_tb;
     chain_in_data = data;
   endtask
 
+  // Narrow the exponent shifts that keep a code a normal number. Zeros take
+  // any shift, and subnormals and special values take none.
+  task automatic fp8_room(logic [7:0] code, bit format, int direction, inout int low, inout int high);
+    int field;
+    int top;
+    field = format ? int'(code[6:2]) : int'(code[6:3]);
+    top = format ? 30 : (code[2:0] == 3'd7 ? 14 : 15);
+    if (code[6:0] == 0)
+      return;
+    if (field < 1 || field > top) begin
+      low = low > 0 ? low : 0;
+      high = high < 0 ? high : 0;
+    end else if (direction > 0) begin
+      low = low > 1 - field ? low : 1 - field;
+      high = high < top - field ? high : top - field;
+    end else begin
+      low = low > field - top ? low : field - top;
+      high = high < field - 1 ? high : field - 1;
+    end
+  endtask
+
+  function automatic logic [7:0] fp8_scaled(logic [7:0] code, bit format, int shift);
+    logic [7:0] scaled;
+    scaled = code;
+    if (code[6:0] == 0)
+      return code;
+    if (format)
+      scaled[6:2] = 5'(int'(code[6:2]) + shift);
+    else
+      scaled[6:3] = 4'(int'(code[6:3]) + shift);
+    return scaled;
+  endfunction
+
+  // Rows times 2^shift and columns times 2^-shift leave every product as it was.
+  task automatic scale_beat(inout logic [71:0] command);
+    int low;
+    int high;
+    int shift;
+    low = -8;
+    high = 8;
+    for (int n = 0; n < 4; n++) begin
+      fp8_room(command[8 * n +: 8], command[65], 1, low, high);
+      fp8_room(command[32 + 8 * n +: 8], command[64], -1, low, high);
+    end
+    // the ends of the range reach the largest and smallest exponents
+    case (random_below(3))
+      0: shift = low;
+      1: shift = high;
+      default: shift = low + random_below(high - low + 1);
+    endcase
+    for (int n = 0; n < 4; n++) begin
+      command[8 * n +: 8] = fp8_scaled(command[8 * n +: 8], command[65], shift);
+      command[32 + 8 * n +: 8] = fp8_scaled(command[32 + 8 * n +: 8], command[64], -shift);
+    end
+  endtask
+
   // commands
   task automatic do_beat(logic [71:0] command);
+    if (placement)
+      scale_beat(command);
     ctl_beat = 1;
     ctl_row_format = command[65];
     ctl_col_format = command[64];

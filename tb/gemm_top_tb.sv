@@ -110,6 +110,7 @@ module gemm_top_tb;
   int column_place [16];
   int tile_column_place [4];
   int beat_position [OP_DEPTH];
+  int beats_scaled;
 
   // monitor state
   int cycle;
@@ -151,6 +152,8 @@ module gemm_top_tb;
   logic [31:0] random_state;
   int offered_index;
   int gap_left;
+  int drain_stall;
+  int status_stall;
   bit source_on;
 
   function automatic string hex_text(logic [127:0] value, int digits);
@@ -338,8 +341,87 @@ module gemm_top_tb;
     return placed;
   endfunction
 
+  // Narrow the exponent shifts that keep a code a normal number. Zeros take
+  // any shift, and subnormals and special values take none.
+  task automatic fp8_room(logic [7:0] code, bit format, int direction, inout int low, inout int high);
+    int field;
+    int top;
+    field = format ? int'(code[6:2]) : int'(code[6:3]);
+    top = format ? 30 : (code[2:0] == 3'd7 ? 14 : 15);
+    if (code[6:0] == 0)
+      return;
+    if (field < 1 || field > top) begin
+      low = low > 0 ? low : 0;
+      high = high < 0 ? high : 0;
+    end else if (direction > 0) begin
+      low = low > 1 - field ? low : 1 - field;
+      high = high < top - field ? high : top - field;
+    end else begin
+      low = low > field - top ? low : field - top;
+      high = high < field - 1 ? high : field - 1;
+    end
+  endtask
+
+  function automatic logic [7:0] fp8_scaled(logic [7:0] code, bit format, int shift);
+    logic [7:0] scaled;
+    scaled = code;
+    if (code[6:0] == 0)
+      return code;
+    if (format)
+      scaled[6:2] = 5'(int'(code[6:2]) + shift);
+    else
+      scaled[6:3] = 4'(int'(code[6:3]) + shift);
+    return scaled;
+  endfunction
+
+  // Rows times 2^shift and columns times 2^-shift leave every product as it
+  // was, and the checksum of the rows scales with them.
+  task automatic scale_beat(inout logic [271:0] data, bit swap, bit row_format, bit col_format);
+    int low;
+    int high;
+    int shift;
+    int field;
+    int row_base;
+    int column_base;
+
+    row_base = swap ? 128 : 0;
+    column_base = swap ? 0 : 128;
+    low = -8;
+    high = 8;
+    for (int n = 0; n < 16; n++) begin
+      fp8_room(data[row_base + 8 * n +: 8], row_format, 1, low, high);
+      fp8_room(data[column_base + 8 * n +: 8], col_format, -1, low, high);
+    end
+    field = int'(data[270:263]);
+    if (data[270:256] != 0 && (field < 1 || field > 254)) begin
+      low = low > 0 ? low : 0;
+      high = high < 0 ? high : 0;
+    end else if (data[270:256] != 0) begin
+      low = low > 1 - field ? low : 1 - field;
+      high = high < 254 - field ? high : 254 - field;
+    end
+
+    // the ends of the range reach the largest and smallest exponents
+    case (random_below(3))
+      0: shift = low;
+      1: shift = high;
+      default: shift = low + random_below(high - low + 1);
+    endcase
+    if (shift != 0)
+      beats_scaled++;
+    for (int n = 0; n < 16; n++) begin
+      data[row_base + 8 * n +: 8] = fp8_scaled(data[row_base + 8 * n +: 8], row_format, shift);
+      data[column_base + 8 * n +: 8] = fp8_scaled(data[column_base + 8 * n +: 8], col_format, -shift);
+    end
+    if (data[270:256] != 0)
+      data[270:263] = 8'(field + shift);
+  endtask
+
   task automatic place_case();
     bit swap;
+    bit row_format;
+    bit col_format;
+    logic [271:0] data;
     int role;
     int position;
     logic [275:0] line;
@@ -348,9 +430,12 @@ module gemm_top_tb;
     logic [127:0] beat;
     logic [23:0] word;
 
-    // operands and restore masks, under the swap in force
+    // operands and restore masks, under the settings in force
     swap = 0;
+    row_format = 0;
+    col_format = 0;
     position = 0;
+    beats_scaled = 0;
     for (int n = 0; n < op_length; n++) begin
       line = op_line[n];
       role = int'(op_role[n]);
@@ -358,10 +443,18 @@ module gemm_top_tb;
         line[127:0] = place_half(line[127:0], !swap);
         line[255:128] = place_half(line[255:128], swap);
       end
+      if (placement && (role == ROLE_BEAT || role == ROLE_LAST)) begin
+        data = line[271:0];
+        scale_beat(data, swap, row_format, col_format);
+        line[271:0] = data;
+      end
       if (line[274:273] == 2)
         line[3:0] = place_mask(line[3:0]);
-      if ((role == ROLE_PACKET || role == ROLE_CLEAR || role == ROLE_DRAIN) && line[0])
+      if ((role == ROLE_PACKET || role == ROLE_CLEAR || role == ROLE_DRAIN) && line[0]) begin
+        row_format = line[1];
+        col_format = line[2];
         swap = line[3];
+      end
       op_line[n] = line;
       if (op_first[n])
         position = 0;
@@ -607,10 +700,19 @@ module gemm_top_tb;
       scramble_operands();
     end
 
-    // Even drains see a random drain_ready and odd ones a steady one.
+    // Even drains see a random drain_ready and odd ones a steady one. Now
+    // and then a ready stays low for longer than a check.
     if (backpressure) begin
-      drain_ready = (drain_count / DRAIN_BEATS) % 2 == 1 || random_below(100) < 55;
-      status_ready = random_below(100) < 60;
+      if (drain_stall > 0)
+        drain_stall--;
+      else if (random_below(200) == 0)
+        drain_stall = 60 + random_below(150);
+      if (status_stall > 0)
+        status_stall--;
+      else if (random_below(100) == 0)
+        status_stall = 60 + random_below(150);
+      drain_ready = (drain_count / DRAIN_BEATS) % 2 == 1 || (drain_stall == 0 && random_below(100) < 55);
+      status_ready = status_stall == 0 && random_below(100) < 60;
     end else begin
       drain_ready = 1;
       status_ready = 1;
@@ -692,7 +794,8 @@ module gemm_top_tb;
       fail("op_ready low at the end of the case");
     active = 0;
     source_on = 0;
-    $display("case %s: %0d beats, %0d drain beats, %0d status words checked", name, op_length, drain_length, status_length);
+    $display("case %s: %0d beats (%0d scaled), %0d drain beats, %0d status words checked", name, op_length, beats_scaled,
+             drain_length, status_length);
   endtask
 
   // resets from a random start, alone, and in a microbatch, a check and a drain
@@ -757,6 +860,8 @@ module gemm_top_tb;
     status_data_prev = '0;
     offered_index = -1;
     gap_left = 0;
+    drain_stall = 0;
+    status_stall = 0;
     source_on = 0;
     op_length = 0;
     drain_length = 0;

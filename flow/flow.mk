@@ -1,0 +1,202 @@
+# Physical flow of gemm_tile and gemm_top, included by the top Makefile
+
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_BUILD   ?= build/flow
+FLOW_THREADS ?= 4
+OPENROAD     ?= openroad
+FLOW_ROOT    := $(abspath .)
+RTL_DIR      ?= rtl
+
+# The platform sets DONT_USE_CELLS with '=', so only the command line wins.
+# DFFHQx4 has no scan twin, so the flops must map to DFFHQN.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# ORFS, for synthesis and the platform's variables
+# $(1) level
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1).mk \
+	WORK_HOME=$(FLOW_ROOT)/$(FLOW_BUILD)/orfs \
+	NUM_CORES=$(FLOW_THREADS) \
+	RTL_DIR=$(abspath $(RTL_DIR)) \
+	TILE_VIEWS=$(FLOW_ROOT)/$(TILE_VIEWS) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)'
+orfs_results = $(FLOW_BUILD)/orfs/results/asap7/$(1)/base
+orfs_objects = $(FLOW_BUILD)/orfs/objects/asap7/$(1)/base
+
+# Content stamps
+# A stamp is rewritten only when the hash of what it covers changes, so a
+# stage reruns on an edit and not on a touched date. Whole-line comments and
+# blank lines don't count. $(1) stamp, $(2) files, $(3) settings arrays
+# whose lines count, $(4) settings file.
+paren := (
+define content_stamp
+$(1): FORCE
+	@mkdir -p $$(@D)
+	@{ for file in $(2); do echo $$$$file; grep -v -x -E '[[:space:]]*(#.*)?' $$$$file; done; \
+		$(if $(3),grep -E '^set +($(3))[$(paren)]' $(4);) } | md5sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# One OpenROAD stage
+# $(1) level, $(2) stage, $(3) script, $(4) input, $(5) output,
+# $(6) settings arrays that the stage reads
+define flow_stage
+$(call content_stamp,$(FLOW_BUILD)/$(1)/stamps/$(2),flow/common.tcl flow/$(3) $(SDC_$(1)),$(6),$(SETTINGS_$(1)))
+
+$(5): $(4) $(FLOW_BUILD)/$(1)/stamps/$(2) $(VARS_$(1))
+	@echo "== $(1) $(2)"
+	cd $(FLOW_ROOT) && \
+	FLOW_HOME=$(FLOW_HOME) FLOW_VARS=$(VARS_$(1)) FLOW_SETTINGS=$(SETTINGS_$(1)) \
+	FLOW_SDC=$(FLOW_SDC_$(1)) FLOW_IN=$(4) FLOW_OUT=$(5) DESIGN_NAME=$(1) \
+	$(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/$(3) \
+	> $(5:.odb=.log) 2>&1 || { tail -20 $(5:.odb=.log); exit 1; }
+endef
+
+# Levels
+TILE = $(FLOW_BUILD)/gemm_tile
+TOP  = $(FLOW_BUILD)/gemm_top
+TILE_VIEWS = $(TILE)/views
+SETTINGS_gemm_tile = flow/gemm_tile_settings.tcl
+SETTINGS_gemm_top  = flow/gemm_top_settings.tcl
+FLOW_SDC_gemm_tile = constraints/flow_gemm_tile.sdc
+FLOW_SDC_gemm_top  = constraints/flow_gemm_top.sdc
+SDC_gemm_tile = constraints/flow_gemm_tile.sdc constraints/gemm_tile.sdc
+SDC_gemm_top  = constraints/flow_gemm_top.sdc constraints/gemm_top.sdc
+VARS_gemm_tile = $(call orfs_objects,gemm_tile)/vars.tcl
+VARS_gemm_top  = $(call orfs_objects,gemm_top)/vars.tcl
+RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
+
+# Synthesis and platform variables
+# Any level may read any RTL file, so a file edit first reruns ORFS's
+# canonical read of the level's RTL (seconds), and synthesis reruns only
+# when that changed or the configuration did. ORFS itself decides by dates
+# and does not see its configuration change, so its results are cleared.
+# $(1) level
+define flow_synthesis
+$(call content_stamp,$(FLOW_BUILD)/$(1)/stamps/rtl_files,$(RTL_FILES))
+$(call content_stamp,$(FLOW_BUILD)/$(1)/stamps/config,flow/$(1).mk $(wildcard flow/synth_$(subst gemm_,,$(1))_*.tcl))
+
+$(FLOW_BUILD)/$(1)/stamps/rtl: $(FLOW_BUILD)/$(1)/stamps/rtl_files $(FLOW_BUILD)/$(1)/stamps/config FORCE
+	@if [ ! -f $$@.checked ] || [ $(FLOW_BUILD)/$(1)/stamps/rtl_files -nt $$@.checked ] \
+		|| [ $(FLOW_BUILD)/$(1)/stamps/config -nt $$@.checked ]; then \
+		$(call orfs,$(1)) do-yosys-canonicalize > $(FLOW_BUILD)/$(1)/canonicalize.log 2>&1 \
+			|| { tail -20 $(FLOW_BUILD)/$(1)/canonicalize.log; exit 1; }; \
+		md5sum < $(call orfs_results,$(1))/1_1_yosys_canonicalize.rtlil > $$@.new; \
+		if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi; \
+		touch $$@.checked; \
+	fi
+
+$(VARS_$(1)): $(FLOW_BUILD)/$(1)/stamps/config
+	$(call orfs,$(1)) vars > /dev/null
+
+$(FLOW_BUILD)/$(1)/1_synth.v: $(FLOW_BUILD)/$(1)/stamps/rtl $(FLOW_BUILD)/$(1)/stamps/config
+	@echo "== $(1) synthesis"
+	$(call orfs,$(1)) clean_synth > /dev/null
+	$(call orfs,$(1)) $(FLOW_ROOT)/$(call orfs_results,$(1))/1_2_yosys.v > $(FLOW_BUILD)/$(1)/synth.log 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/$(1)/synth.log; exit 1; }
+	cp $(call orfs_results,$(1))/1_2_yosys.v $$@
+	cp $(FLOW_BUILD)/orfs/reports/asap7/$(1)/base/synth_stat.txt $(FLOW_BUILD)/$(1)/synth_stat.txt
+endef
+
+$(eval $(call flow_synthesis,gemm_tile))
+$(eval $(call flow_synthesis,gemm_top))
+
+# Tile stages
+$(eval $(call flow_stage,gemm_tile,floorplan,floorplan_tile.tcl,$(TILE)/1_synth.v,$(TILE)/2_floorplan.odb,floorplan))
+$(eval $(call flow_stage,gemm_tile,scan,scan_swap.tcl,$(TILE)/2_floorplan.odb,$(TILE)/3_scan.odb,))
+$(eval $(call flow_stage,gemm_tile,pins,pins_tile.tcl,$(TILE)/3_scan.odb,$(TILE)/4_pins.odb,floorplan|pins))
+$(eval $(call flow_stage,gemm_tile,pdn,pdn_tile.tcl,$(TILE)/4_pins.odb,$(TILE)/5_pdn.odb,pdn))
+$(eval $(call flow_stage,gemm_tile,global_place,global_place.tcl,$(TILE)/5_pdn.odb,$(TILE)/6_global_place.odb,routing|place))
+$(eval $(call flow_stage,gemm_tile,stitch,scan_stitch.tcl,$(TILE)/6_global_place.odb,$(TILE)/7_stitch.odb,scan))
+$(eval $(call flow_stage,gemm_tile,repair,repair.tcl,$(TILE)/7_stitch.odb,$(TILE)/8_repair.odb,routing|repair))
+$(eval $(call flow_stage,gemm_tile,detail_place,detail_place.tcl,$(TILE)/8_repair.odb,$(TILE)/9_place.odb,))
+
+# Top stages
+# The top floorplans from the tile's views, so a new tile view reruns it.
+$(eval $(call flow_stage,gemm_top,floorplan,floorplan_top.tcl,$(TOP)/1_synth.v,$(TOP)/2_floorplan.odb,floorplan))
+$(eval $(call flow_stage,gemm_top,scan,scan_swap.tcl,$(TOP)/2_floorplan.odb,$(TOP)/3_scan.odb,))
+$(eval $(call flow_stage,gemm_top,pins,pins_top.tcl,$(TOP)/3_scan.odb,$(TOP)/4_pins.odb,pins|scan))
+$(eval $(call flow_stage,gemm_top,pdn,pdn_top.tcl,$(TOP)/4_pins.odb,$(TOP)/5_pdn.odb,pdn))
+$(eval $(call flow_stage,gemm_top,global_place,global_place.tcl,$(TOP)/5_pdn.odb,$(TOP)/6_global_place.odb,routing|place))
+$(eval $(call flow_stage,gemm_top,stitch,scan_stitch.tcl,$(TOP)/6_global_place.odb,$(TOP)/7_stitch.odb,scan))
+$(eval $(call flow_stage,gemm_top,repair,repair.tcl,$(TOP)/7_stitch.odb,$(TOP)/8_repair.odb,routing|repair))
+$(eval $(call flow_stage,gemm_top,detail_place,detail_place.tcl,$(TOP)/8_repair.odb,$(TOP)/9_place.odb,))
+
+$(TOP)/2_floorplan.odb: $(TILE_VIEWS)/gemm_tile.lef $(TILE_VIEWS)/gemm_tile_slow.lib $(TILE_VIEWS)/gemm_tile_fast.lib
+
+.PHONY: top-synth top-floorplan top-scan top-pins top-pdn top-global-place \
+	top-stitch top-repair top-place
+top-synth: $(TOP)/1_synth.v
+top-floorplan: $(TOP)/2_floorplan.odb
+top-scan: $(TOP)/3_scan.odb
+top-pins: $(TOP)/4_pins.odb
+top-pdn: $(TOP)/5_pdn.odb
+top-global-place: $(TOP)/6_global_place.odb
+top-stitch: $(TOP)/7_stitch.odb
+top-repair: $(TOP)/8_repair.odb
+top-place: $(TOP)/9_place.odb
+
+# Tile views for the top, one corner a session. Whoever builds the tree and
+# routes the tile points TILE_VIEW_SOURCE at that database, with
+# TILE_VIEW_SPEF and TILE_CLOCK_BUILT=1.
+TILE_VIEW_SOURCE ?= $(TILE)/9_place.odb
+TILE_VIEW_SPEF   ?=
+TILE_CLOCK_BUILT ?= 0
+$(eval $(call content_stamp,$(FLOW_BUILD)/gemm_tile/stamps/views,flow/common.tcl flow/abstract.tcl $(SDC_gemm_tile) $(TILE_VIEW_SPEF)))
+
+$(TILE_VIEWS)/gemm_tile_%.lib: $(TILE_VIEW_SOURCE) $(FLOW_BUILD)/gemm_tile/stamps/views $(VARS_gemm_tile)
+	@echo "== gemm_tile $* view"
+	@mkdir -p $(@D)
+	cd $(FLOW_ROOT) && \
+	FLOW_HOME=$(FLOW_HOME) FLOW_VARS=$(VARS_gemm_tile) FLOW_SETTINGS=$(SETTINGS_gemm_tile) \
+	FLOW_SDC=$(FLOW_SDC_gemm_tile) FLOW_IN=$(TILE_VIEW_SOURCE) FLOW_OUT=$@ DESIGN_NAME=gemm_tile \
+	FLOW_CORNER=$* FLOW_SPEF=$(TILE_VIEW_SPEF) FLOW_CLOCK_BUILT=$(TILE_CLOCK_BUILT) \
+	FLOW_LEF=$(if $(filter slow,$*),$(TILE_VIEWS)/gemm_tile.lef) \
+	$(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/abstract.tcl \
+	> $(@:.lib=.log) 2>&1 || { tail -20 $(@:.lib=.log); exit 1; }
+
+$(TILE_VIEWS)/gemm_tile.lef: $(TILE_VIEWS)/gemm_tile_slow.lib
+
+# Checks
+# flow-ci takes the tile through global placement and stitching and stops
+# on an unconstrained endpoint, a constraint that matches nothing, an
+# illegal macro or an unconnected supply. The floorplan check reads the
+# same database, or FLOORPLAN_CHECK_DB.
+FLOORPLAN_CHECK_DB ?= $(TILE)/7_stitch.odb
+
+.PHONY: flow-ci floorplan-check tile-check top-check
+flow-ci: $(TILE)/7_stitch.odb $(VARS_gemm_tile)
+	cd $(FLOW_ROOT) && \
+	FLOW_HOME=$(FLOW_HOME) FLOW_VARS=$(VARS_gemm_tile) FLOW_SETTINGS=$(SETTINGS_gemm_tile) \
+	FLOW_SDC=$(FLOW_SDC_gemm_tile) FLOW_IN=$(TILE)/7_stitch.odb FLOW_OUT=$(TILE)/ci/check.odb \
+	DESIGN_NAME=gemm_tile \
+	$(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/ci_check.tcl \
+	> $(TILE)/ci_check.log 2>&1 || { grep -A3 FAIL $(TILE)/ci_check.log | head -60; tail -5 $(TILE)/ci_check.log; exit 1; }
+	@tail -1 $(TILE)/ci_check.log
+
+floorplan_check = CHECK_DB=$(1) CHECK_SETTINGS=$(2) \
+	$(OPENROAD) -exit -no_init -threads 1 scripts/check_floorplan.tcl
+
+floorplan-check: $(FLOORPLAN_CHECK_DB)
+	$(call floorplan_check,$(FLOORPLAN_CHECK_DB),$(SETTINGS_gemm_tile))
+
+tile-check: $(TILE)/9_place.odb
+	$(call floorplan_check,$<,$(SETTINGS_gemm_tile))
+
+top-check: $(TOP)/9_place.odb
+	$(call floorplan_check,$<,$(SETTINGS_gemm_top))
+
+.PHONY: tile-synth tile-floorplan tile-scan tile-pins tile-pdn tile-global-place \
+	tile-stitch tile-repair tile-place tile-abstract tile-check
+tile-synth: $(TILE)/1_synth.v
+tile-floorplan: $(TILE)/2_floorplan.odb
+tile-scan: $(TILE)/3_scan.odb
+tile-pins: $(TILE)/4_pins.odb
+tile-pdn: $(TILE)/5_pdn.odb
+tile-global-place: $(TILE)/6_global_place.odb
+tile-stitch: $(TILE)/7_stitch.odb
+tile-repair: $(TILE)/8_repair.odb
+tile-place: $(TILE)/9_place.odb
+tile-abstract: $(TILE_VIEWS)/gemm_tile_slow.lib $(TILE_VIEWS)/gemm_tile_fast.lib $(TILE_VIEWS)/gemm_tile.lef
+
+FORCE:

@@ -1,0 +1,47 @@
+# gemm_tile flow settings by stage
+
+# Floorplan
+set floorplan(utilization)  0.58    ;# cells and taps over the core, routed
+set floorplan(growth)       0.08    ;# scan netlist to routing, low end while timing is met
+set floorplan(core_margin)  1.08    ;# die edge to core, four rows
+set floorplan(tap_distance) 25
+set floorplan(lanes)        4
+set floorplan(macros)       0
+set floorplan(macro_orient) R0
+set floorplan(channel_max)  0
+# Placed, the tile is short of the growth that the tree and routing add.
+set floorplan(placed_utilization) {0.46 0.58}
+
+# Pins
+set pins(layer)  M5
+set pins(length) 0.24
+set pins(north)  {row_data* col_data* ctl_* chain_in_* scan_in* scan_en clk rst_n}
+set pins(south)  {chain_out_* scan_out*}
+set pins(east)   {}
+set pins(west)   {}
+
+# Power grid
+set pdn(rail_width)   0.018
+set pdn(m5_width)     0.12
+set pdn(m5_pitch)     5.4
+set pdn(m6_width)     0.288
+set pdn(m6_pitch)     5.4
+set pdn(pin_layer)    M6
+set pdn(top_layer)    M6
+
+# Routing
+set routing(signal) M2-M6
+set routing(clock)  M4-M6
+set routing(top)    M6
+
+# Scan
+set scan(chains)     2
+set scan(max_length) 2500
+set scan(enable_fanout) 24
+set scan(enable_buffer) BUFx4_ASAP7_75t_L
+
+# Global placement
+set place(density) 0.62
+
+# Repair
+set repair(setup_margin) 10

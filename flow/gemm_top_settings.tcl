@@ -1,0 +1,63 @@
+# gemm_top flow settings by stage
+
+# Floorplan
+set floorplan(aspect)       1.1     ;# die width over height
+set floorplan(channel)      11.88   ;# between tiles, 44 rows
+set floorplan(channel_max)  12
+set floorplan(edge_space)   11.88   ;# array to the core's north and east edges
+set floorplan(south_strip)  24.03   ;# comparator, collector, drain and status
+set floorplan(core_margin)  2.16
+set floorplan(macro_halo)   1.08
+set floorplan(tap_distance) 25
+set floorplan(macros)       16
+set floorplan(macro_orient) R0
+# Macros count in. The tiles alone fill about 70% of the core.
+set floorplan(placed_utilization) {0.60 0.85}
+
+# Pins
+set pins(west_layer)  M4
+set pins(east_layer)  M4
+set pins(north_layer) M5
+set pins(south_layer) M5
+set pins(length)      0.24
+set pins(east_pitch)  0.48    ;# drain and status, from the south end up
+set pins(north)       {scan_in* scan_out*}
+set pins(south)       {scan_in* scan_out* rst_n}
+set pins(west)        {op_* clk scan_en}
+set pins(east)        {drain_* status_*}
+
+# Power grid
+set pdn(rail_width) 0.018
+set pdn(m5_width)   0.12
+set pdn(m5_pitch)   5.4
+set pdn(m6_width)   0.288
+set pdn(m6_pitch)   5.4
+set pdn(m7_width)   0.544
+set pdn(m7_pitch)   10.8
+set pdn(m8_width)   1.6
+set pdn(m8_pitch)   21.6
+set pdn(m9_width)   1.6
+set pdn(m9_pitch)   21.6
+set pdn(pin_layer)  M9
+set pdn(top_layer)  M9
+
+# Routing
+set routing(signal) M2-M7
+set routing(clock)  M4-M7
+set routing(top)    M7
+
+# Scan
+# Chains 0 to 31 run through the tiles in the RTL. The top stitches its own
+# flops into chains 32 to 35.
+set scan(chains)       4
+set scan(first_port)   32
+set scan(block_chains) 32
+set scan(max_length)   2500
+set scan(enable_fanout) 24
+set scan(enable_buffer) BUFx4_ASAP7_75t_L
+
+# Global placement
+set place(density) 0.5
+
+# Repair
+set repair(setup_margin) 10

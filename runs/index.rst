@@ -1,0 +1,30 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is at the slow corner with
+5% derates and 35 ps of setup uncertainty, from the flow SDC unless noted.
+Overflow and DRC apply to routed runs only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - tile-place-01
+     - ada03df
+     - gemm_tile
+     - detailed placement
+     - +11.3
+     - 0
+     - -0.4
+     - --
+     - --
+     - 3,944.8
