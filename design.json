@@ -47,13 +47,13 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 10,
+    "seconds": 12,
     "plusargs": [
       "+test=workload",
-      "+test=formats +passes=4",
+      "+test=formats +passes=6",
       "+test=mismatch +passes=4",
       "+test=repeated +passes=4",
-      "+test=special +passes=6",
+      "+test=special +passes=12",
       "+test=drain_clear +passes=4",
       "+test=odd_lengths +case=odd_lengths,basic +passes=3",
       "+test=protocol +case=protocol,stale_mask +passes=3",
@@ -65,7 +65,9 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/gemm_model.py",
-  "macros": [],
+  "macros": [
+    "gemm_tile"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/gemm_top.mk",

@@ -24,8 +24,8 @@ module reset_x_tb;
   logic status_ready;
   logic [23:0] status_data;
   logic scan_en;
-  logic [35:0] scan_in;
-  logic [35:0] scan_out;
+  logic [37:0] scan_in;
+  logic [37:0] scan_out;
 
   gemm_top dut (
     .clk(clk),
@@ -83,7 +83,7 @@ module reset_x_tb;
                cycle, op_ready, drain_valid, status_valid);
       errors++;
     end
-    for (int chain = 0; chain < 36; chain++) begin
+    for (int chain = 0; chain < 38; chain++) begin
       if ($isunknown(scan_out[chain])) begin
         $display("reset-x: cycle %0d: scan_out[%0d] is %b", cycle, chain, scan_out[chain]);
         errors++;

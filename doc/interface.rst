@@ -28,13 +28,13 @@ Port               Dir   Width  Use
 ``status_ready``   in    1      check status ready
 ``status_data``    out   24     one status word a check
 ``scan_en``        in    1      scan shift enable, 0 in functional operation
-``scan_in``        in    36     scan chain inputs
-``scan_out``       out   36     scan chain outputs
+``scan_in``        in    38     scan chain inputs
+``scan_out``       out   38     scan chain outputs
 =================  ====  =====  =====================================================
 
 Chains 0 to 31 run through the tiles, two each: tile row ``r`` and tile column
-``c`` hold chains ``8r + 2c`` and ``8r + 2c + 1``. Chains 32 to 35 hold the
-top's own flops.
+``c`` hold chains ``8r + 2c`` and ``8r + 2c + 1``. Chains 32 to 37 hold the
+top's own 10,545 flops, about 1,760 a chain.
 
 Operand stream
 --------------

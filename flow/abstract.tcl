@@ -5,7 +5,9 @@ source [file join [file dirname [info script]] common.tcl]
 # With several corners loaded, the fast view took the slow clock to output,
 # which hides hold at the top, so each session loads exactly one corner.
 set corner $::env(FLOW_CORNER)
-foreach file $::env([string toupper $corner]_LIB_FILES) {
+# The typical view is for sign-off's typical corner and power only.
+set libraries [expr {$corner eq "typical" ? "TC_NLDM_LIB_FILES" : "[string toupper $corner]_LIB_FILES"}]
+foreach file $::env($libraries) {
     read_liberty $file
 }
 read_db $::env(FLOW_IN)

@@ -197,6 +197,6 @@ tile-global-place: $(TILE)/6_global_place.odb
 tile-stitch: $(TILE)/7_stitch.odb
 tile-repair: $(TILE)/8_repair.odb
 tile-place: $(TILE)/9_place.odb
-tile-abstract: $(TILE_VIEWS)/gemm_tile_slow.lib $(TILE_VIEWS)/gemm_tile_fast.lib $(TILE_VIEWS)/gemm_tile.lef
+tile-abstract: $(TILE_VIEWS)/gemm_tile_slow.lib $(TILE_VIEWS)/gemm_tile_fast.lib $(TILE_VIEWS)/gemm_tile_typical.lib $(TILE_VIEWS)/gemm_tile.lef
 
 FORCE:

@@ -49,7 +49,7 @@ set routing(top)    M7
 # Scan
 # Chains 0 to 31 run through the tiles in the RTL. The top stitches its own
 # flops into chains 32 to 35.
-set scan(chains)       4
+set scan(chains)       6
 set scan(first_port)   32
 set scan(block_chains) 32
 set scan(max_length)   2500

@@ -188,7 +188,7 @@ while {[llength $loads] > $scan(enable_fanout)} {
     foreach group [halves $loads $scan(enable_fanout)] {
         set name scan_enable_${level}_$index
         set buffer [odb::dbInst_create $block $buffer_master $name]
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_out]
         set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / [llength $group])}]
         set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group])}]
         $buffer setLocation $x $y

@@ -30,9 +30,9 @@ module gemm_top #(
   input  logic         scan_en,
   // The top's own chains 32 to 35 are stitched after placement.
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [35:0]  scan_in,
+  input  logic [37:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [35:0]  scan_out
+  output logic [37:0]  scan_out
 );
 
   if (TILE_COLUMNS != 4) begin : g_tile_columns_check
@@ -718,7 +718,7 @@ module gemm_top #(
     .scan_out        (scan_out[31:30])
   );
 
-  assign scan_out[35:32] = 4'd0;
+  assign scan_out[37:32] = 6'd0;
 
   // drain and status
   drain_collector #(

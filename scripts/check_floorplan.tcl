@@ -39,7 +39,8 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
         lappend macros $inst
-        set macro_area [expr {$macro_area + [area [$inst getBBox]]}]
+        set box [$inst getBBox]
+        set macro_area [expr {$macro_area + [um [$box getDX]] * [um [$box getDY]]}]
     } elseif {![$master isFiller]} {
         set cells [expr {$cells + [um [$master getWidth]] * [um [$master getHeight]]}]
         if {![$inst isPlaced]} {
@@ -84,10 +85,10 @@ foreach inst $macros {
     }
 }
 if {[llength $macros]} {
-    set xs [lsort -unique -integer [lmap inst $macros {[[$inst getBBox] xMin]}]]
-    set ys [lsort -unique -integer [lmap inst $macros {[[$inst getBBox] yMin]}]]
-    set width [[lindex $macros 0] getBBox]
-    lassign [list [$width dx] [$width dy]] dx dy
+    set xs [lsort -unique -integer [lmap inst $macros {[$inst getBBox] xMin}]]
+    set ys [lsort -unique -integer [lmap inst $macros {[$inst getBBox] yMin}]]
+    set first [[lindex $macros 0] getBBox]
+    lassign [list [$first getDX] [$first getDY]] dx dy
     if {[llength $xs] * [llength $ys] != [llength $macros]} {
         fail "macros are not on one grid of rows and columns"
     }

@@ -30,4 +30,4 @@ reason = "the top's own scan flops are swapped and stitched after placement; the
 name = "gemm_tile"
 lef = "build/flow/gemm_tile/views/gemm_tile.lef"
 gds = "build/flow/gemm_tile/final.gds"
-lib = { slow = "build/flow/gemm_tile/views/gemm_tile_slow.lib", fast = "build/flow/gemm_tile/views/gemm_tile_fast.lib" }
+lib = { slow = "build/flow/gemm_tile/views/gemm_tile_slow.lib", typical = "build/flow/gemm_tile/views/gemm_tile_typical.lib", fast = "build/flow/gemm_tile/views/gemm_tile_fast.lib" }

@@ -50,8 +50,8 @@ module gemm_top_tb;
   logic status_ready;
   logic [23:0] status_data;
   logic scan_en;
-  logic [35:0] scan_in;
-  logic [35:0] scan_out;
+  logic [37:0] scan_in;
+  logic [37:0] scan_out;
 
   gemm_top dut (
     .clk(clk),
