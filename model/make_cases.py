@@ -321,6 +321,45 @@ def case_special():
     case.microbatch(beats, faults=[{1: wrong}], expect=[(15, 0, 0), (0, 1, 0)])
     case.load(shift=15)
     passing(case, clean_beats(case, rng, 4, uniform=True))
+    case.drain_packet(clear=True)
+
+    # infinite entries take later finite groups and stay infinite
+    case.load(row_format=E5M2, col_format=E4M3, shift=0)
+    case.microbatch([Beat([E5M2_INF] * 16, [ONE + n for n in range(16)])], expect=[(0, 0, 0)])
+    case.microbatch([Beat([E5M2_ONE] * 16, [TWO] * 16)] * 5, expect=[(0, 0, 0)])
+    case.drain_packet(clear=True)
+
+    # far alignment: huge entries take tiny products, tiny entries huge ones
+    case.load(row_format=E5M2, col_format=E5M2)
+    big = Beat([E5M2_MAX] * 16, [E5M2_MAX] * 16)
+    tiny = Beat([0x01] * 16, [0x01] * 16)
+    case.microbatch([big] * 16 + [tiny] * 4)
+    case.drain_packet(clear=True)
+    case.microbatch([tiny])
+    case.microbatch([big] * 4)
+    case.drain_packet(clear=True)
+
+    # a zero operand beside a large one does not set the alignment
+    case.load(row_format=E4M3, col_format=E4M3)
+    small = [Beat([0x01 + (n + k) % 7 for n in range(16)], [0x09 + (n + k) % 5 for n in range(16)])
+             for k in range(3)]
+    for position in range(4):
+        large = Beat([E4M3_MAX] * 16, zeros) if position % 2 else Beat(zeros, [E4M3_MAX] * 16)
+        case.microbatch(small[:position] + [large] + small[position:])
+    case.drain_packet(clear=True)
+
+    # E4M3 240, one code below NaN, in every column and beat of a group
+    beats = [Beat(gaussian_codes(rng, E4M3), [0x77 if (n + k) % 2 else 0xF7 for n in range(16)])
+             for k in range(4)]
+    case.microbatch(beats)
+    case.drain_packet(clear=True)
+
+    # finite actual sums against an expected +inf in tile column 3 (the
+    # zero columns elsewhere expect NaN)
+    beats = with_fault_beat(rng, random_beats(rng, 2), 0, {3})
+    beats[0].cols[12:16] = [ONE, TWO, 0x30, 0x48]
+    case.microbatch(beats, faults=[{0: 0x7F80}], expect=[(15, 0, 0), (0, 1, 0)])
+    assert case.block.log[-2]["expected"][12:16] == [gm.INF32] * 4
     case.drain_packet()
     return case
 
