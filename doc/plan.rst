@@ -317,8 +317,9 @@ Port                   Dir  Width  Use
 ``scan_out``           out  2      scan chain outputs
 =====================  ===  =====  ===============================================
 
-``ctl_end`` is a one-cycle pulse at least one cycle after the last
-``ctl_beat``. The commands are one-cycle pulses and only come while the tile
+``rst_n`` enters the tile's input register like every other input, so the
+tile's outputs are idle from the second edge of its reset. ``ctl_end`` is a
+one-cycle pulse at least one cycle after the last ``ctl_beat``. The commands are one-cycle pulses and only come while the tile
 is idle. A tile column that does not take part in a replay gets no
 ``ctl_beat`` but does get ``ctl_end``.
 
