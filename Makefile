@@ -37,13 +37,16 @@ bench-top:
 
 mutants: mutants-tile mutants-top
 
+SIGNOFF_CORES ?= 6
+
 mutants-tile:
-	$(SIGNOFF) run signoff/gemm_tile.toml --only mutants --out build/signoff/gemm_tile.mutants
+	$(SIGNOFF) run signoff/gemm_tile.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff/gemm_tile.mutants
 
 mutants-top:
-	$(SIGNOFF) run signoff/gemm_top.toml --only mutants --out build/signoff/gemm_top.mutants
+	$(SIGNOFF) run signoff/gemm_top.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff/gemm_top.mutants
 
-ci: model-test cases-check bench mutants flow-ci early floorplan-check
+# The README's test command. The flow stages run on FLOW_THREADS threads.
+ci: model-test cases-check bench mutants reset-x flow-ci floorplan-check early
 
 # Constraints and taps before routing
 early: early-tile early-top
