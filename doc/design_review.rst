@@ -26,7 +26,8 @@ in ``design.json`` (``test=NAME``), and model checks as ``make model``.
        last read of a drain with clear.
      - ``test=drain_clear`` (mismatch in the first microbatch after reset
        and after a drain with clear); ``make model`` (clear then fault);
-       four-state simulation after reset (not yet run)
+       ``make reset-x`` (four-state run after reset, then a microbatch and
+       a drain with no unknown bit)
    * - 2
      - A mismatch that the data causes is replayed for ever: rows 256 and 1
        give a BF16 checksum of 256, a later row of -256 leaves an actual
@@ -68,8 +69,8 @@ in ``design.json`` (``test=NAME``), and model checks as ``make model``.
        register file's area.
      - ``test=mismatch`` (an expected sum of -0 committed, restored and
        replayed; entries cannot hold -0, see the specification's False
-       mismatches); tile bench restore runs; register file area report (not
-       yet run)
+       mismatches); tile bench ``test=commit``; register file area report
+       (not yet run)
    * - 7
      - The tile outline leaves no room for the scan swap and growth.
      - moderate
@@ -94,8 +95,9 @@ in ``design.json`` (``test=NAME``), and model checks as ``make model``.
      - moderate
      - The flow times one SDC with ``scan_en`` free. Sign-off's modes keep
        their case analysis.
-     - ``signoff`` timing in ``shift`` at FF; scan shift simulation (not yet
-       run)
+     - ``signoff`` timing in ``shift`` at FF (not yet run, no routed
+       database); ``make scan-shift-tile`` (both tile chains shift, 1,751
+       flops each)
    * - 11
      - A ``drain_ready`` registered at its pin repeats a beat or halves the
        rate, and ``status_ready`` had no budget.

@@ -443,11 +443,11 @@ Sizes and floorplan
 
 The first synthesis of each level corrected the plan's estimates. The tile
 came to 30,444 cells (3,731 um2, 3,502 flops and 29 clock gates) against an
-estimate of 26,600. The top's own logic came to 50,359 cells against 19,800,
+estimate of 26,600. The top's own logic came to 46,584 cells against 19,800,
 because the two checksum lanes (about 12,300 cells each, most of it the
 eight-term dot product and the transpose buffer), the drain buffer and
 collector (7,600) and the comparator (7,600) are larger than planned. So the
-whole block is about 16 x 30,400 + 50,400 = 537,000 cells, not 445,000. Both
+whole block is about 16 x 30,400 + 46,600 = 533,000 cells, not 445,000. Both
 counts stay under the specification's cell limits (53,200 for the tile and
 39,600 for the top's own cells, each with the usual factor of 1.5 for a
 synthesized netlist). The architecture keeps four tile columns, since no

@@ -70,6 +70,30 @@ if {$placed != $floorplan(macros)} {
     utl::error FLW 43 "placed $placed tiles, expected $floorplan(macros)"
 }
 
+# Channels
+# The channels and the edge space north and east of the array carry the
+# trunks, so they get soft blockages. Without them the placer spread a
+# checksum lane through the channels (runs/top-place-01.rst). Repair can
+# still put trunk buffers there.
+set block [ord::get_db_block]
+proc blockage {x0 y0 x1 y1} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set blockage [odb::dbBlockage_create [ord::get_db_block] \
+        [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+    $blockage setSoft
+}
+set array_right [expr {$array_left + $array_width}]
+set array_bottom [expr {$array_top - $array_height}]
+for {set gap 1} {$gap < 4} {incr gap} {
+    set x [expr {$array_left + $gap * $tile_width + ($gap - 1) * $channel}]
+    blockage $x $array_bottom [expr {$x + $channel}] $array_top
+    set y [expr {$array_top - $gap * $tile_height - $gap * $channel}]
+    blockage $array_left $y $array_right [expr {$y + $channel}]
+}
+blockage $array_left $array_top [expr {$margin + $core_width}] [expr {$margin + $core_height}]
+blockage $array_right $array_bottom [expr {$margin + $core_width}] $array_top
+
 # Ties
 foreach {cell port} [list {*}$::env(TIELO_CELL_AND_PORT) {*}$::env(TIEHI_CELL_AND_PORT)] {
     set lib [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
