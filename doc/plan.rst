@@ -447,10 +447,10 @@ estimate of 26,600. The top's own logic came to 46,584 cells against 19,800,
 because the two checksum lanes (about 12,300 cells each, most of it the
 eight-term dot product and the transpose buffer), the drain buffer and
 collector (7,600) and the comparator (7,600) are larger than planned. So the
-whole block is about 16 x 30,400 + 46,600 = 533,000 cells, not 445,000. Both
-counts stay under the specification's cell limits (53,200 for the tile and
-39,600 for the top's own cells, each with the usual factor of 1.5 for a
-synthesized netlist). The architecture keeps four tile columns, since no
+whole block is about 16 x 30,400 + 46,600 = 533,000 cells, not 445,000. The
+tile stays under the specification's planned 53,200 cells. The top's own
+cells exceed its planned 39,600 by 18%, within the factor of 1.5 that
+sign-off allows a synthesized netlist. The architecture keeps four tile columns, since no
 area limit calls for three.
 
 The tile is square. Its core is sized from the synthesized area so that the

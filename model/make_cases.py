@@ -339,16 +339,34 @@ def case_special():
     case.microbatch([big] * 4)
     case.drain_packet(clear=True)
 
-    # a zero operand beside a large one does not set the alignment
-    case.load(row_format=E4M3, col_format=E4M3)
-    small = [Beat([0x01 + (n + k) % 7 for n in range(16)], [0x09 + (n + k) % 5 for n in range(16)])
+    # a zero operand beside a large one does not set the alignment; E5M2
+    # puts the small products 29 binades below the zero one's exponent
+    case.load(row_format=E5M2, col_format=E5M2)
+    small = [Beat([0x01 + (n + k) % 3 for n in range(16)], [0x05 + (n + k) % 3 for n in range(16)])
              for k in range(3)]
-    for position in range(4):
-        large = Beat([E4M3_MAX] * 16, zeros) if position % 2 else Beat(zeros, [E4M3_MAX] * 16)
-        case.microbatch(small[:position] + [large] + small[position:])
+    for position in range(8):
+        large = Beat([E5M2_MAX] * 16, zeros) if position % 2 else Beat(zeros, [E5M2_MAX] * 16)
+        case.microbatch(small[:position % 4] + [large] + small[position % 4:])
+        if position % 4 == 3:
+            case.drain_packet(clear=True)
+
+    # E5M2 infinities in every column at every beat of a group
+    case.load(row_format=E4M3, col_format=E5M2)
+    for turn in range(4):
+        beats = [Beat([ONE] * 16, [E5M2_INF if (j + k + turn) % 4 == 0 else E5M2_ONE for j in range(16)])
+                 for k in range(4)]
+        case.microbatch(beats, expect=[(0, 0, 0)])
+        case.drain_packet(clear=True)
+
+    # infinite entries in every tile against an expected -inf: the column
+    # sums must stay +inf, since NaN would pass against any infinity
+    case.load(row_format=E5M2, col_format=E4M3)
+    beat = Beat([E5M2_INF] * 16, [ONE + n for n in range(16)])
+    case.microbatch([beat], faults=[{0: 0xFF80}], expect=[(15, 0, 0), (0, 1, 0)])
     case.drain_packet(clear=True)
 
     # E4M3 240, one code below NaN, in every column and beat of a group
+    case.load(row_format=E4M3, col_format=E4M3)
     beats = [Beat(gaussian_codes(rng, E4M3), [0x77 if (n + k) % 2 else 0xF7 for n in range(16)])
              for k in range(4)]
     case.microbatch(beats)
