@@ -117,7 +117,7 @@ var
   core_drain_gen  : Gen;
   core_drain_done : Count;
 
--- helpers
+-- functions
 
 function AllMask(): Mask;
 var m: Mask;

@@ -365,6 +365,15 @@ def case_special():
     case.microbatch([beat], faults=[{0: 0xFF80}], expect=[(15, 0, 0), (0, 1, 0)])
     case.drain_packet(clear=True)
 
+    # opposite infinite entries in each tile's column sum, in both orders:
+    # the sum must be NaN, which passes against the expected -inf, where an
+    # infinity of either sign would not
+    signs = [E5M2_INF, E5M2_NEGATIVE_INF, E5M2_NEGATIVE_INF, E5M2_INF]
+    beat = Beat([signs[n % 4] for n in range(16)], [ONE + n for n in range(16)])
+    case.microbatch([beat], faults=[{0: 0xFF80}], expect=[(0, 0, 0)])
+    assert case.block.log[-1]["actual"] == [gm.NAN32] * 16
+    case.drain_packet(clear=True)
+
     # E4M3 240, one code below NaN, in every column and beat of a group
     case.load(row_format=E4M3, col_format=E4M3)
     beats = [Beat(gaussian_codes(rng, E4M3), [0x77 if (n + k) % 2 else 0xF7 for n in range(16)])

@@ -19,7 +19,7 @@ Overflow and DRC apply to routed runs only.
      - DRC
      - Cell area (um2)
    * - tile-place-01
-     - ada03df
+     - a717ca4
      - gemm_tile
      - detailed placement
      - +11.3
@@ -28,3 +28,23 @@ Overflow and DRC apply to routed runs only.
      - --
      - --
      - 3,944.8
+   * - top-place-01
+     - db5f380
+     - gemm_top
+     - detailed placement
+     - +15.5
+     - 0
+     - -15.2
+     - --
+     - --
+     - 8,507.7 (top's own cells)
+   * - top-place-02
+     - 659aa69
+     - gemm_top
+     - detailed placement
+     - +12.1
+     - 0
+     - -14.9
+     - --
+     - --
+     - 8,555.3 (top's own cells)

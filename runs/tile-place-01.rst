@@ -1,8 +1,8 @@
 Tile placement, first full-size run
 ===================================
 
-``make tile-place tile-abstract`` on the RTL of commit ``ada03df``, 4
-threads. This run fixed the tile's size and showed that the RTL meets the
+``make tile-place tile-abstract`` on commit ``a717ca4`` (the tile's RTL is
+unchanged since ``ada03df``), 4 threads. This run fixed the tile's size and showed that the RTL meets the
 period at placement, so no RTL change was made for the tile.
 
 Synthesis
