@@ -466,7 +466,13 @@ routes on M1 to M6 and has its supply pins on M6.
 The top is 1.1 times as wide as it is tall. Its 4 x 4 tile array sits in
 the east part with channels of at most 12 um, the operand port, router and
 checksum lanes fill a west strip, and the comparator, collector and the
-drain and status registers a south strip. Operand pins are on the west edge,
+drain and status registers a south strip. With 89.10 um tiles and 11.88 um
+channels (44 rows) the array is 392.04 um square. One channel's width is
+kept north and east of it, and a south strip of 24.03 um, which gives a die
+of 475.52 x 432.27 um and leaves a west strip of 67.28 um. The channels and
+edge spaces carry soft placement blockages, so that only trunk and repair
+buffers stand there. ``rst_n`` enters at the middle of the south edge,
+because its raw pin feeds the valid flops at both the west and east edges. Operand pins are on the west edge,
 drain and status pins on the east edge. Signals route on M1 to M7, and power
 on M8 and M9 reaches the tiles' M6 supply through M7.
 
