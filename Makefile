@@ -54,5 +54,5 @@ early: early-tile early-top
 early-tile: $(TILE)/7_stitch.odb
 	$(SIGNOFF) run signoff/gemm_tile.toml --early $< --out build/signoff/gemm_tile.early
 
-early-top: $(TOP)/1_synth.v $(TILE_VIEWS)/gemm_tile.lef $(TILE_VIEWS)/gemm_tile_typical.lib
+early-top: $(TOP)/1_synth.v tile-abstract
 	$(SIGNOFF) run signoff/gemm_top.toml --early $< --out build/signoff/gemm_top.early
