@@ -76,8 +76,8 @@ scan-shift-$(1):
 		cat run.log; [ $$$$status -eq 0 ] && grep -q '^scan-shift: PASS' run.log
 endef
 
-SCAN_TILE_DB ?= build/flow/gemm_tile/9_place.odb
-SCAN_TOP_DB  ?= build/flow/gemm_top/9_place.odb
+SCAN_TILE_DB ?= build/flow/gemm_tile/final.odb
+SCAN_TOP_DB  ?= build/flow/gemm_top/final.odb
 # The tiles in the top are simulated from the database that gave the top its
 # tile views.
 SCAN_TOP_TILE_DB ?= $(or $(TILE_VIEW_SOURCE),$(SCAN_TILE_DB))

@@ -60,6 +60,13 @@ if {$sdc_mode eq "func"} {
 } elseif {$sdc_mode eq "shift"} {
     # scan_en is 1 while the chains shift
     set_case_analysis 1 [get_ports scan_en]
+} else {
+    # The flow times scan_en at 1.176 ns, although it only changes around a
+    # shift at 10 ns, and the clock gates' test enables sit near the root of
+    # the tree. Its setup is therefore checked over eight cycles (9.4 ns)
+    # and its hold at the usual edge, as shift does in sign-off.
+    set_multicycle_path -setup 8 -from [get_ports scan_en]
+    set_multicycle_path -hold 7 -from [get_ports scan_en]
 }
 
 # Drivers and loads

@@ -10,6 +10,11 @@ set libraries [expr {$corner eq "typical" ? "TC_NLDM_LIB_FILES" : "[string toupp
 foreach file $::env($libraries) {
     read_liberty $file
 }
+if {$corner eq "typical" && [info exists ::env(FLOW_TYPICAL_MACRO_LIBS)]} {
+    foreach file $::env(FLOW_TYPICAL_MACRO_LIBS) {
+        read_liberty $file
+    }
+}
 read_db $::env(FLOW_IN)
 
 source $::env(PLATFORM_DIR)/setRC.tcl

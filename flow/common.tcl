@@ -43,6 +43,9 @@ proc open_stage {} {
     read_constraints
 }
 
+# A stage after the clock tree sets ::clock_tree_built first, so that the
+# SDC propagates the clock and counts its port budgets from the tree's mean
+# arrival.
 proc read_constraints {} {
     read_sdc $::env(FLOW_SDC)
     source $::env(PLATFORM_DIR)/setRC.tcl

@@ -110,6 +110,11 @@ $(eval $(call flow_stage,gemm_tile,global_place,global_place.tcl,$(TILE)/5_pdn.o
 $(eval $(call flow_stage,gemm_tile,stitch,scan_stitch.tcl,$(TILE)/6_global_place.odb,$(TILE)/7_stitch.odb,scan))
 $(eval $(call flow_stage,gemm_tile,repair,repair.tcl,$(TILE)/7_stitch.odb,$(TILE)/8_repair.odb,routing|repair))
 $(eval $(call flow_stage,gemm_tile,detail_place,detail_place.tcl,$(TILE)/8_repair.odb,$(TILE)/9_place.odb,))
+$(eval $(call flow_stage,gemm_tile,cts,cts.tcl,$(TILE)/9_place.odb,$(TILE)/10_cts.odb,routing|route|repair|cts))
+$(eval $(call flow_stage,gemm_tile,global_route,global_route.tcl,$(TILE)/10_cts.odb,$(TILE)/11_global_route.odb,routing|route|repair|cts))
+$(eval $(call flow_stage,gemm_tile,detail_route,detail_route.tcl,$(TILE)/11_global_route.odb,$(TILE)/12_route.odb,routing|route))
+$(eval $(call flow_stage,gemm_tile,eco,eco.tcl,$(TILE)/12_route.odb,$(TILE)/13_eco.odb,routing|route|repair|cts|eco))
+$(eval $(call flow_stage,gemm_tile,final,final.tcl,$(TILE)/13_eco.odb,$(TILE)/final.odb,))
 
 # Top stages
 # The top floorplans from the tile's views, so a new tile view reruns it.
@@ -121,11 +126,16 @@ $(eval $(call flow_stage,gemm_top,global_place,global_place.tcl,$(TOP)/5_pdn.odb
 $(eval $(call flow_stage,gemm_top,stitch,scan_stitch.tcl,$(TOP)/6_global_place.odb,$(TOP)/7_stitch.odb,scan))
 $(eval $(call flow_stage,gemm_top,repair,repair.tcl,$(TOP)/7_stitch.odb,$(TOP)/8_repair.odb,routing|repair))
 $(eval $(call flow_stage,gemm_top,detail_place,detail_place.tcl,$(TOP)/8_repair.odb,$(TOP)/9_place.odb,))
+$(eval $(call flow_stage,gemm_top,cts,cts.tcl,$(TOP)/9_place.odb,$(TOP)/10_cts.odb,routing|route|repair|cts))
+$(eval $(call flow_stage,gemm_top,global_route,global_route.tcl,$(TOP)/10_cts.odb,$(TOP)/11_global_route.odb,routing|route|repair|cts))
+$(eval $(call flow_stage,gemm_top,detail_route,detail_route.tcl,$(TOP)/11_global_route.odb,$(TOP)/12_route.odb,routing|route))
+$(eval $(call flow_stage,gemm_top,eco,eco.tcl,$(TOP)/12_route.odb,$(TOP)/13_eco.odb,routing|route|repair|cts|eco))
+$(eval $(call flow_stage,gemm_top,final,final.tcl,$(TOP)/13_eco.odb,$(TOP)/final.odb,))
 
 $(TOP)/2_floorplan.odb: $(TILE_VIEWS)/gemm_tile.lef $(TILE_VIEWS)/gemm_tile_slow.lib $(TILE_VIEWS)/gemm_tile_fast.lib
 
 .PHONY: top-synth top-floorplan top-scan top-pins top-pdn top-global-place \
-	top-stitch top-repair top-place
+	top-stitch top-repair top-place top-cts top-global-route top-route top-eco top-final
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-scan: $(TOP)/3_scan.odb
@@ -135,16 +145,56 @@ top-global-place: $(TOP)/6_global_place.odb
 top-stitch: $(TOP)/7_stitch.odb
 top-repair: $(TOP)/8_repair.odb
 top-place: $(TOP)/9_place.odb
+top-cts: $(TOP)/10_cts.odb
+top-global-route: $(TOP)/11_global_route.odb
+top-route: $(TOP)/12_route.odb
+top-eco: $(TOP)/13_eco.odb
+top-final: $(TOP)/final.odb
 
-# Tile views for the top, one corner a session. Whoever builds the tree and
-# routes the tile points TILE_VIEW_SOURCE at that database, with
-# TILE_VIEW_SPEF and TILE_CLOCK_BUILT=1.
-TILE_VIEW_SOURCE ?= $(TILE)/9_place.odb
-TILE_VIEW_SPEF   ?=
-TILE_CLOCK_BUILT ?= 0
-$(eval $(call content_stamp,$(FLOW_BUILD)/gemm_tile/stamps/views,flow/common.tcl flow/abstract.tcl $(SDC_gemm_tile) $(TILE_VIEW_SPEF)))
+# GDS
+# KLayout streams the final DEF with the kit's cells, and at the top with
+# the routed tile's GDS, through ORFS's own merge step.
+# $(1) level
+define flow_gds
+$(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/final.odb $(VARS_$(1))
+	@echo "== $(1) gds"
+	mkdir -p $(call orfs_results,$(1))
+	cp $(FLOW_BUILD)/$(1)/final.def $(call orfs_results,$(1))/6_final.def
+	$(call orfs,$(1)) do-klayout_tech do-klayout do-gds-merged \
+		GDS_MERGED_FILE=$(FLOW_ROOT)/$$@ > $(FLOW_BUILD)/$(1)/gds.log 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/$(1)/gds.log; exit 1; }
+	@! grep -i -E '^\[?(error|warning)' $(FLOW_BUILD)/$(1)/gds.log
+endef
 
-$(TILE_VIEWS)/gemm_tile_%.lib: $(TILE_VIEW_SOURCE) $(FLOW_BUILD)/gemm_tile/stamps/views $(VARS_gemm_tile)
+$(eval $(call flow_gds,gemm_tile))
+$(eval $(call flow_gds,gemm_top))
+$(TOP)/final.gds: $(TILE)/final.gds
+
+.PHONY: tile-gds top-gds
+tile-gds: $(TILE)/final.gds
+top-gds: $(TOP)/final.gds
+
+# Tile views for the top, one corner a session
+# They come from the routed tile with its extracted parasitics. CI, which
+# places the tile only, takes them from the placed database with
+# TILE_VIEW_STAGE=place.
+TILE_VIEW_STAGE ?= final
+ifeq ($(TILE_VIEW_STAGE),place)
+TILE_VIEW_SOURCE = $(TILE)/9_place.odb
+TILE_VIEW_SPEF   =
+TILE_CLOCK_BUILT = 0
+else
+TILE_VIEW_SOURCE = $(TILE)/final.odb
+TILE_VIEW_SPEF   = $(TILE)/final.spef
+TILE_CLOCK_BUILT = 1
+endif
+$(FLOW_BUILD)/gemm_tile/stamps/view_stage: FORCE
+	@mkdir -p $(@D)
+	@echo $(TILE_VIEW_STAGE) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(eval $(call content_stamp,$(FLOW_BUILD)/gemm_tile/stamps/views,flow/common.tcl flow/abstract.tcl $(SDC_gemm_tile)))
+
+$(TILE_VIEWS)/gemm_tile_%.lib: $(TILE_VIEW_SOURCE) $(FLOW_BUILD)/gemm_tile/stamps/views $(FLOW_BUILD)/gemm_tile/stamps/view_stage $(VARS_gemm_tile)
 	@echo "== gemm_tile $* view"
 	@mkdir -p $(@D)
 	cd $(FLOW_ROOT) && \
@@ -157,6 +207,40 @@ $(TILE_VIEWS)/gemm_tile_%.lib: $(TILE_VIEW_SOURCE) $(FLOW_BUILD)/gemm_tile/stamp
 
 $(TILE_VIEWS)/gemm_tile.lef: $(TILE_VIEWS)/gemm_tile_slow.lib
 
+# Top views for the integration, from the routed top
+TOP_VIEWS = $(TOP)/views
+$(eval $(call content_stamp,$(FLOW_BUILD)/gemm_top/stamps/views,flow/common.tcl flow/abstract.tcl $(SDC_gemm_top)))
+
+$(TOP_VIEWS)/gemm_top_%.lib: $(TOP)/final.odb $(FLOW_BUILD)/gemm_top/stamps/views $(VARS_gemm_top) tile-abstract
+	@echo "== gemm_top $* view"
+	@mkdir -p $(@D)
+	cd $(FLOW_ROOT) && \
+	FLOW_HOME=$(FLOW_HOME) FLOW_VARS=$(VARS_gemm_top) FLOW_SETTINGS=$(SETTINGS_gemm_top) \
+	FLOW_SDC=$(FLOW_SDC_gemm_top) FLOW_IN=$(TOP)/final.odb FLOW_OUT=$@ DESIGN_NAME=gemm_top \
+	FLOW_CORNER=$* FLOW_SPEF=$(TOP)/final.spef FLOW_CLOCK_BUILT=1 \
+	FLOW_TYPICAL_MACRO_LIBS=$(TILE_VIEWS)/gemm_tile_typical.lib \
+	FLOW_LEF=$(if $(filter slow,$*),$(TOP_VIEWS)/gemm_top.lef) \
+	$(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/abstract.tcl \
+	> $(@:.lib=.log) 2>&1 || { tail -20 $(@:.lib=.log); exit 1; }
+
+$(TOP_VIEWS)/gemm_top.lef: $(TOP_VIEWS)/gemm_top_slow.lib
+
+# Hand-off
+# GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each level
+HANDOFF = build/handoff
+.PHONY: handoff
+handoff: $(TILE)/final.gds $(TOP)/final.gds tile-abstract \
+	$(foreach corner,slow typical fast,$(TOP_VIEWS)/gemm_top_$(corner).lib) $(TOP_VIEWS)/gemm_top.lef
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/gemm_tile $(HANDOFF)/gemm_top
+	for level in gemm_tile gemm_top; do \
+		cp $(FLOW_BUILD)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
+		cp $(FLOW_BUILD)/$$level/final.v $(HANDOFF)/$$level/$$level.v; \
+		cp $(FLOW_BUILD)/$$level/final.spef $(HANDOFF)/$$level/$$level.spef; \
+		cp $(FLOW_BUILD)/$$level/views/$$level.lef $(FLOW_BUILD)/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/; \
+		cp constraints/$$level.sdc $(HANDOFF)/$$level/; \
+	done
+	ls -l $(HANDOFF)/*
+
 # Checks
 # flow-ci takes the tile through global placement and stitching and stops
 # on an unconstrained endpoint, a constraint that matches nothing, an
@@ -164,7 +248,7 @@ $(TILE_VIEWS)/gemm_tile.lef: $(TILE_VIEWS)/gemm_tile_slow.lib
 # same database, or FLOORPLAN_CHECK_DB.
 FLOORPLAN_CHECK_DB ?= $(TILE)/7_stitch.odb
 
-.PHONY: flow-ci floorplan-check tile-check top-check
+.PHONY: flow-ci floorplan-check tile-check top-check power-sources
 flow-ci: $(TILE)/7_stitch.odb $(VARS_gemm_tile)
 	cd $(FLOW_ROOT) && \
 	FLOW_HOME=$(FLOW_HOME) FLOW_VARS=$(VARS_gemm_tile) FLOW_SETTINGS=$(SETTINGS_gemm_tile) \
@@ -187,7 +271,8 @@ top-check: $(TOP)/9_place.odb
 	$(call floorplan_check,$<,$(SETTINGS_gemm_top))
 
 .PHONY: tile-synth tile-floorplan tile-scan tile-pins tile-pdn tile-global-place \
-	tile-stitch tile-repair tile-place tile-abstract tile-check
+	tile-stitch tile-repair tile-place tile-abstract tile-check tile-cts \
+	tile-global-route tile-route tile-eco tile-final
 tile-synth: $(TILE)/1_synth.v
 tile-floorplan: $(TILE)/2_floorplan.odb
 tile-scan: $(TILE)/3_scan.odb
@@ -197,6 +282,20 @@ tile-global-place: $(TILE)/6_global_place.odb
 tile-stitch: $(TILE)/7_stitch.odb
 tile-repair: $(TILE)/8_repair.odb
 tile-place: $(TILE)/9_place.odb
+tile-cts: $(TILE)/10_cts.odb
+tile-global-route: $(TILE)/11_global_route.odb
+tile-route: $(TILE)/12_route.odb
+tile-eco: $(TILE)/13_eco.odb
+tile-final: $(TILE)/final.odb
 tile-abstract: $(TILE_VIEWS)/gemm_tile_slow.lib $(TILE_VIEWS)/gemm_tile_fast.lib $(TILE_VIEWS)/gemm_tile_typical.lib $(TILE_VIEWS)/gemm_tile.lef
 
 FORCE:
+
+# Supply bumps
+# The committed [power] table of the top's sign-off file must be what the
+# generator gives for the top's grid.
+power-sources: $(TOP)/5_pdn.odb
+	@mkdir -p build/checks
+	SOURCES_DB=$< $(OPENROAD) -exit -no_init scripts/power_sources.tcl \
+		| sed -n '/^\[power\]/,$$p' > build/checks/power_sources.toml
+	sed -n '/^\[power\]/,$$p' signoff/gemm_top.toml | diff - build/checks/power_sources.toml

@@ -29,7 +29,7 @@ set pdn(m6_pitch)     5.4
 set pdn(pin_layer)    M6
 set pdn(top_layer)    M6
 
-# Routing
+# Routing layers
 set routing(signal) M2-M6
 set routing(clock)  M4-M6
 set routing(top)    M6
@@ -45,3 +45,29 @@ set place(density) 0.62
 
 # Repair
 set repair(setup_margin) 10
+
+# Clock tree
+set cts(buffers)          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts(root_buffer)      BUFx12_ASAP7_75t_L
+set cts(wire_layer)       M5
+set cts(cluster_size)     20
+set cts(cluster_diameter) 40
+set cts(hold_margin)      10    ;# ps beyond the SDC's hold uncertainty
+
+# Routing effort
+set route(adjustment)    {M2-M3 0.3 M4-M6 0.15}
+set route(end_iteration) 64
+
+# ECO on the routed database
+set eco(hold_target) 10    ;# ps of hold slack that the ECO aims at
+
+# Targets
+# A routed tile must lie between 55% and 58%. Below 55% its core is more
+# than 5% larger than the target needs, and the floorplan is to shrink.
+set target(utilization)    {0.55 0.58}    ;# cells and taps over the core, routed
+set target(signal_top)     M6
+set target(supply_top)     M6
+set target(slvt_share)     0.35
+set target(regfile_module) acc_regfile
+set target(lane_module)    mac_lane
+set target(regfile_share)  0.30    ;# of the cell area without taps

@@ -61,3 +61,29 @@ set place(density) 0.5
 
 # Repair
 set repair(setup_margin) 10
+
+# Clock tree
+set cts(buffers)          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts(root_buffer)      BUFx12_ASAP7_75t_L
+set cts(wire_layer)       M5
+set cts(cluster_size)     20
+set cts(cluster_diameter) 40
+set cts(hold_margin)      10    ;# ps beyond the SDC's hold uncertainty
+
+# Routing effort
+set route(adjustment)    {M2-M3 0.3 M4-M7 0.15}
+set route(end_iteration) 64
+
+# ECO on the routed database
+set eco(hold_target) 10    ;# ps of hold slack that the ECO aims at
+
+# Targets
+set target(aspect)        {1.1 0.01}    ;# die width over height, and its tolerance
+set target(channel_max)   12
+set target(signal_top)    M7
+set target(supply_top)    M9
+set target(pin_sides)     {west {op_*} east {drain_* status_*}}
+set target(slvt_share)    0.35
+set target(operand_reach) 4    ;# register stages, the tile's input register included
+set target(operand_ports) {op_data*}
+set target(operand_pins)  {row_data* col_data*}

@@ -1,0 +1,30 @@
+# Global routing, then electrical and timing repair on its parasitics
+
+source [file join [file dirname [info script]] common.tcl]
+
+set ::clock_tree_built 1
+open_stage
+set_routing_layers -signal $routing(signal) -clock $routing(clock)
+foreach {layers adjustment} $route(adjustment) {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+
+set congestion [file join $reports congestion.rpt]
+global_route -congestion_report_file $congestion -verbose
+estimate_parasitics -global_routing
+report_stage global_route_first
+
+# Repair on the routed estimate, then route the changes again
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $repair(setup_margin) -repair_tns 100
+repair_timing -hold -hold_margin $cts(hold_margin)
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_stage global_route
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > [file join $reports global_route_electrical.rpt]
+save_stage
