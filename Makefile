@@ -5,13 +5,14 @@ SIGNOFF ?= signoff
 export TMPDIR ?= /tmp
 
 .PHONY: all ci model-test cases cases-check bench bench-tile bench-top \
-	mutants mutants-tile mutants-top early early-tile early-top floorplan-check signoff
+	coverage coverage-tile coverage-top mutants mutants-tile mutants-top early early-tile early-top floorplan-check signoff
 
 all: ci
 
 include flow/flow.mk
 include formal/model.mk
 include checks/checks.mk
+include scripts/targets.mk
 
 # Reference model
 model-test:
@@ -35,6 +36,14 @@ bench-tile:
 bench-top:
 	$(SIGNOFF) run signoff/gemm_top.toml --only lock,design,bench --out build/signoff/gemm_top.bench
 
+coverage: coverage-tile coverage-top
+
+coverage-tile:
+	$(SIGNOFF) run signoff/gemm_tile.toml --only coverage --out build/signoff/gemm_tile.coverage
+
+coverage-top:
+	$(SIGNOFF) run signoff/gemm_top.toml --only coverage --out build/signoff/gemm_top.coverage
+
 mutants: mutants-tile mutants-top
 
 SIGNOFF_CORES ?= 6
@@ -46,7 +55,10 @@ mutants-top:
 	$(SIGNOFF) run signoff/gemm_top.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff/gemm_top.mutants
 
 # The README's test command. The flow stages run on FLOW_THREADS threads.
-ci: model-test cases-check bench mutants reset-x flow-ci floorplan-check early
+# CI places the tile only, so the top's early run reads tile views from the
+# placed database.
+ci: model-test cases-check bench coverage mutants reset-x flow-ci floorplan-check
+	$(MAKE) early TILE_VIEW_STAGE=place
 
 # Constraints and taps before routing
 early: early-tile early-top
@@ -56,3 +68,39 @@ early-tile: $(TILE)/7_stitch.odb
 
 early-top: $(TOP)/1_synth.v tile-abstract
 	$(SIGNOFF) run signoff/gemm_top.toml --early $< --out build/signoff/gemm_top.early
+
+# Flat timing
+# The top's netlist with every tile's own netlist and parasitics, one
+# session for each mode and corner, against the sign-off SDC.
+FLAT_DIR = build/flat_timing
+FLAT_RUNS = $(foreach mode,func shift,$(foreach corner,slow fast,$(FLAT_DIR)/$(mode)_$(corner).rpt))
+FLAT_HOLD_MARGIN ?= 0
+FLAT_TILE_SPEF ?= $(TILE)/final.spef
+
+.PHONY: flat-timing
+flat-timing: $(FLAT_RUNS)
+
+$(FLAT_DIR)/%.rpt: $(TOP)/final.odb $(TILE)/final.odb $(VARS_gemm_tile) scripts/flat_timing.tcl
+	@mkdir -p $(@D)
+	FLOW_VARS=$(VARS_gemm_tile) FLOW_HOME=$(FLOW_HOME) \
+	FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
+	FLAT_TOP_NETLIST=$(TOP)/final.v FLAT_TOP_SPEF=$(TOP)/final.spef \
+	FLAT_TILE_NETLIST=$(TILE)/final.v FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) \
+	FLAT_HOLD_MARGIN=$(FLAT_HOLD_MARGIN) FLAT_REPORT=$@.new \
+	sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(@:.rpt=.log) 2>&1; \
+	status=$$?; grep '^flat-timing\|^FAIL\|^Error' $(@:.rpt=.log); \
+	[ $$status -eq 0 ] && grep -q 'PASS$$' $(@:.rpt=.log) && mv $@.new $@
+
+# Sign-off
+# 'make -k signoff' builds both levels to GDS from the committed files and
+# runs the sign-off command and the project's own checks on them. It takes
+# hours, so it runs outside CI.
+.PHONY: signoff signoff-tile signoff-top
+signoff: signoff-tile signoff-top flat-timing targets reset-x scan-shift-tile \
+	scan-shift-top power-sources tile-check top-check
+
+signoff-tile: $(TILE)/final.gds
+	$(SIGNOFF) run signoff/gemm_tile.toml -j $(SIGNOFF_CORES)
+
+signoff-top: $(TOP)/final.gds tile-abstract
+	$(SIGNOFF) run signoff/gemm_top.toml -j $(SIGNOFF_CORES)

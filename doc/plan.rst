@@ -476,6 +476,13 @@ because its raw pin feeds the valid flops at both the west and east edges. Opera
 drain and status pins on the east edge. Signals route on M1 to M7, and power
 on M8 and M9 reaches the tiles' M6 supply through M7.
 
+The block is fed from the die's bump array above it. The bumps stand on a
+43.2 um grid (two M9 strap pitches) in both directions, with VDD and VSS in
+a checkerboard, so that each rail has 55 bumps over the block and its
+nearest bumps of the same rail are 61 um apart. Each bump has a 16 um pad
+that lands on the M9 strap of its own rail, and sign-off feeds the grid at
+three points 7.2 um apart along that strap.
+
 Budgets
 -------
 

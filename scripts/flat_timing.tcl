@@ -1,0 +1,106 @@
+# Flat timing of the top, with every tile's own netlist and parasitics
+#
+# It fails on a bad input, for example FLAT_TILE_SPEF set to the top's SPEF
+# (the tiles' nets stay unannotated), or a hold margin that the layout
+# misses (FLAT_HOLD_MARGIN=50 gives "hold slack ... is below 50 ps").
+
+foreach name {FLOW_VARS FLAT_CORNER FLAT_MODE FLAT_TOP_NETLIST FLAT_TOP_SPEF
+              FLAT_TILE_NETLIST FLAT_TILE_SPEF FLAT_REPORT} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        error "$name is not set"
+    }
+}
+foreach name {FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_TILE_NETLIST FLAT_TILE_SPEF} {
+    if {![file exists $::env($name)]} {
+        error "$name: no file $::env($name)"
+    }
+}
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+set hold_margin [expr {[info exists ::env(FLAT_HOLD_MARGIN)] ? $::env(FLAT_HOLD_MARGIN) : 0}]
+
+# Standard cells of one corner
+# One corner a session, so that no corner's clock latency leaks into another.
+source $::env(FLOW_VARS)
+set libraries [dict get {slow WC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES} $corner]
+foreach file $::env($libraries) {
+    read_liberty $file
+}
+
+# Netlists and constraints
+read_verilog $::env(FLAT_TILE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design gemm_top
+set ::SIGNOFF_MODE $mode
+set ::clock_tree_built 1
+read_sdc constraints/gemm_top.sdc
+
+# Parasitics, the tiles' under their instance paths
+read_spef $::env(FLAT_TOP_SPEF)
+set tiles [get_cells -filter "ref_name == gemm_tile"]
+if {[llength $tiles] != 16} {
+    error "found [llength $tiles] gemm_tile instances, not 16"
+}
+foreach tile $tiles {
+    read_spef -path [get_full_name $tile] $::env(FLAT_TILE_SPEF)
+}
+
+set report [open $::env(FLAT_REPORT) w]
+set failures {}
+
+# Annotation
+# Every loaded net must carry extracted parasitics.
+set annotation [report_parasitic_annotation]
+puts $report $annotation
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    error "no annotation count in report_parasitic_annotation"
+}
+if {$unannotated > 0} {
+    lappend failures "$unannotated drivers have no parasitics"
+}
+
+# Worst paths
+puts $report [report_checks -path_delay max -group_path_count 3 -format full_clock_expanded]
+puts $report [report_checks -path_delay min -group_path_count 3 -format full_clock_expanded]
+
+# Slack inside the tiles and elsewhere
+proc worst {kind pattern inside} {
+    set worst ""
+    foreach path [find_timing_paths -path_delay $kind -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack] {
+        set endpoint [get_full_name [$path pin]]
+        if {[string match $pattern $endpoint] == $inside} {
+            return [$path slack]
+        }
+    }
+    return $worst
+}
+set lines {}
+foreach kind {max min} {
+    set name [dict get {max setup min hold} $kind]
+    set total [sta::worst_slack -$kind]
+    set tns [sta::total_negative_slack -$kind]
+    set tiles_worst [worst $kind u_tile_* 1]
+    set top_worst [worst $kind u_tile_* 0]
+    lappend lines [format "%s WNS %.1f ps (TNS %.1f ps), inside tiles %s ps, elsewhere %s ps" \
+        $name [expr {$total * 1e12}] [expr {$tns * 1e12}] \
+        [expr {$tiles_worst eq "" ? "none" : [format %.1f [expr {$tiles_worst * 1e12}]]}] \
+        [expr {$top_worst eq "" ? "none" : [format %.1f [expr {$top_worst * 1e12}]]}]]
+    set limit [expr {$kind eq "min" ? $hold_margin : 0}]
+    if {$total * 1e12 < $limit} {
+        lappend failures [format "%s slack %.1f ps is below %s ps" $name [expr {$total * 1e12}] $limit]
+    }
+}
+
+foreach line $lines {
+    puts $report $line
+    puts "flat-timing $mode $corner: $line"
+}
+foreach failure $failures {
+    puts $report "FAIL: $failure"
+    puts "FAIL: flat-timing $mode $corner: $failure"
+}
+close $report
+if {[llength $failures]} {
+    exit 1
+}
+puts "flat-timing $mode $corner: PASS"
