@@ -69,21 +69,24 @@ in ``design.json`` (``test=NAME``), and model checks as ``make model``.
        register file's area.
      - ``test=mismatch`` (an expected sum of -0 committed, restored and
        replayed; entries cannot hold -0, see the specification's False
-       mismatches); tile bench ``test=commit``; register file area report
-       (not yet run)
+       mismatches); tile bench ``test=commit``; ``make targets-tile``
+       (register file 9.7% of the placed tile's cell area)
    * - 7
      - The tile outline leaves no room for the scan swap and growth.
      - moderate
      - The tile is sized from the synthesized area with the swap and growth,
        and 58% is judged on the routed tile.
-     - floorplan check on the placed tile; routed utilization (not yet run)
+     - floorplan check on the placed tile; ``make targets-tile`` and
+       sign-off on the routed tile (55.5%, ``runs/tile-route-01.rst``)
    * - 8
      - A tile closed at +2 ps of hold reads negative in flat timing, and a
        view written with ``set_driving_cell`` is optimistic.
      - moderate
      - Hold is repaired about 10 ps beyond the uncertainty, views are
        written one corner a session without a driving cell.
-     - flat timing of the top at FF in both modes (not yet run)
+     - ``make flat-timing`` (the top with every tile's netlist and SPEF,
+       both modes at SS and FF); the tile's own sign-off gives +6.9 ps of
+       hold at FF
    * - 9
      - Three tile columns would trade throughput for a cell estimate.
      - moderate
@@ -95,9 +98,9 @@ in ``design.json`` (``test=NAME``), and model checks as ``make model``.
      - moderate
      - The flow times one SDC with ``scan_en`` free. Sign-off's modes keep
        their case analysis.
-     - ``signoff`` timing in ``shift`` at FF (not yet run, no routed
-       database); ``make scan-shift-tile`` (both tile chains shift, 1,751
-       flops each)
+     - ``signoff`` timing in ``shift`` at FF (tile: +6.9 ps,
+       ``runs/tile-route-01.rst``); ``make scan-shift-tile`` (both tile
+       chains shift, 1,751 flops each) and ``make scan-shift-top``
    * - 11
      - A ``drain_ready`` registered at its pin repeats a beat or halves the
        rate, and ``status_ready`` had no budget.

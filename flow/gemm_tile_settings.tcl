@@ -60,6 +60,7 @@ set route(end_iteration) 64
 
 # ECO on the routed database
 set eco(hold_target) 10    ;# ps of hold slack that the ECO aims at
+set eco(halo)        1.0   ;# um around a changed cell whose nets are routed again
 
 # Targets
 # A routed tile must lie between 55% and 58%. Below 55% its core is more

@@ -48,3 +48,23 @@ Overflow and DRC apply to routed runs only.
      - --
      - --
      - 8,555.3 (top's own cells)
+   * - top-cts-trial-01
+     - 50915f3
+     - gemm_top
+     - clock tree (trial, dropped)
+     - -5,262.2
+     - -5,373,093
+     - -4,290.3
+     - --
+     - --
+     - 9,661.2 (top's own cells)
+   * - tile-route-01
+     - 50915f3
+     - gemm_tile
+     - GDS, sign-off PASS
+     - +90.9 (sign-off, SS)
+     - 0
+     - +6.9 (sign-off, FF)
+     - 0
+     - 0
+     - 4,162.7
