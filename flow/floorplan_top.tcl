@@ -54,13 +54,20 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # west, all in R0, so every column's chain runs straight down.
 set array_left [expr {$margin + [snap $west_strip $site_width]}]
 set array_top [expr {$margin + [snap [expr {$floorplan(south_strip) + $array_height}] $row_height]}]
+
+# The tile's pins sit on the M5 tracks of its own origin. A tile whose x is
+# off the top's M5 pitch leaves them between the top's tracks, where the
+# router found no access point (DRT-0073), so each tile's x is snapped to
+# that pitch and the channels vary by a few nm.
+set pin_layer [[ord::get_db_tech] findLayer $floorplan(tile_pin_layer)]
+set pin_pitch [expr {double([lindex [[[ord::get_db_block] findTrackGrid $pin_layer] getGridPatternX 0] 2]) / $dbu}]
 set placed 0
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne "gemm_tile"} continue
     if {![regexp {^u_tile_(\d+)_(\d+)$} [$inst getName] -> row column]} {
         utl::error FLW 42 "tile [$inst getName] has no row and column in its name"
     }
-    set x [expr {$array_left + $column * ($tile_width + $channel)}]
+    set x [snap [expr {$array_left + $column * ($tile_width + $channel)}] $pin_pitch]
     set y [expr {$array_top - ($row + 1) * $tile_height - $row * $channel}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
     $inst setPlacementStatus FIRM

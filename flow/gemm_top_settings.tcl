@@ -11,6 +11,7 @@ set floorplan(macro_halo)   1.08
 set floorplan(tap_distance) 25
 set floorplan(macros)       16
 set floorplan(macro_orient) R0
+set floorplan(tile_pin_layer) M5
 # Macros count in. The tiles alone fill about 70% of the core.
 set floorplan(placed_utilization) {0.60 0.85}
 
@@ -76,6 +77,7 @@ set route(end_iteration) 64
 
 # ECO on the routed database
 set eco(hold_target) 10    ;# ps of hold slack that the ECO aims at
+set eco(halo)        1.0   ;# um around a changed cell whose nets are routed again
 
 # Targets
 set target(aspect)        {1.1 0.01}    ;# die width over height, and its tolerance

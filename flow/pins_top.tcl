@@ -22,17 +22,21 @@ proc bits {name from to} {
 }
 
 # Put one pin on a track of its layer at the given position along the edge.
+# The tracks come from the block, because the platform's M4 tracks (48 nm)
+# differ from the LEF's pitch, and pins on the LEF's pitch had no access
+# point in detailed routing (DRT-0074).
 proc put_pin {name side position} {
     global pins die
     set layer [$::tech findLayer $pins(${side}_layer)]
     set width [um [$layer getWidth]]
+    set grid [$::block findTrackGrid $layer]
     if {$side in {north south}} {
-        set pitch [um [$layer getPitchX]]
-        set offset [um [$layer getOffsetX]]
+        lassign [$grid getGridPatternX 0] origin count step
     } else {
-        set pitch [um [$layer getPitchY]]
-        set offset [um [$layer getOffsetY]]
+        lassign [$grid getGridPatternY 0] origin count step
     }
+    set pitch [um $step]
+    set offset [um $origin]
     set position [expr {$offset + round(($position - $offset) / $pitch) * $pitch}]
     switch $side {
         north { set location [list $position [um [$die yMax]]] }
@@ -40,8 +44,10 @@ proc put_pin {name side position} {
         west  { set location [list [um [$die xMin]] $position] }
         east  { set location [list [um [$die xMax]] $position] }
     }
+    # The pin runs along its layer's direction, into the die.
+    set size [expr {$side in {north south} ? [list $width $pins(length)] : [list $pins(length) $width]}]
     place_pin -pin_name $name -layer [$layer getName] -location $location \
-        -pin_size [list $width $pins(length)] -force_to_die_boundary
+        -pin_size $size -force_to_die_boundary
     lappend ::placed $name
 }
 
