@@ -104,3 +104,13 @@ signoff-tile: $(TILE)/final.gds
 
 signoff-top: $(TOP)/final.gds tile-abstract
 	$(SIGNOFF) run signoff/gemm_top.toml -j $(SIGNOFF_CORES)
+
+# Layout pictures for runs/
+# make picture PICTURE_DB=build/flow/gemm_top/final.odb PICTURE_PNG=runs/NAME.png
+PICTURE_DB  ?= $(TOP)/final.odb
+PICTURE_PNG ?= build/picture.png
+.PHONY: picture
+picture:
+	@mkdir -p build
+	LAYOUT_DB=$(PICTURE_DB) LAYOUT_BOXES=build/picture.txt $(OPENROAD) -exit -no_init scripts/layout_boxes.tcl > build/picture.log 2>&1
+	klayout -zz -r scripts/layout_picture.py -rd boxes=build/picture.txt -rd png=$(PICTURE_PNG)

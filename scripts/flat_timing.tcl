@@ -45,52 +45,49 @@ foreach tile $tiles {
     read_spef -path [get_full_name $tile] $::env(FLAT_TILE_SPEF)
 }
 
-set report [open $::env(FLAT_REPORT) w]
+set report_file $::env(FLAT_REPORT)
 set failures {}
 
 # Annotation
 # Every loaded net must carry extracted parasitics.
-set annotation [report_parasitic_annotation]
-puts $report $annotation
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-    error "no annotation count in report_parasitic_annotation"
+    error "no count of unannotated drivers in report_parasitic_annotation"
 }
 if {$unannotated > 0} {
     lappend failures "$unannotated drivers have no parasitics"
 }
 
 # Worst paths
-puts $report [report_checks -path_delay max -group_path_count 3 -format full_clock_expanded]
-puts $report [report_checks -path_delay min -group_path_count 3 -format full_clock_expanded]
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $report_file
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded >> $report_file
 
-# Slack inside the tiles and elsewhere
+# Slack inside the tiles and elsewhere, in ps
 proc worst {kind pattern inside} {
-    set worst ""
     foreach path [find_timing_paths -path_delay $kind -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack] {
         set endpoint [get_full_name [$path pin]]
         if {[string match $pattern $endpoint] == $inside} {
-            return [$path slack]
+            return [format %.1f [sta::time_sta_ui [$path slack]]]
         }
     }
-    return $worst
+    return none
 }
-set lines {}
+set lines [list "annotation: $unannotated unannotated drivers"]
 foreach kind {max min} {
     set name [dict get {max setup min hold} $kind]
     set total [sta::worst_slack -$kind]
     set tns [sta::total_negative_slack -$kind]
-    set tiles_worst [worst $kind u_tile_* 1]
-    set top_worst [worst $kind u_tile_* 0]
     lappend lines [format "%s WNS %.1f ps (TNS %.1f ps), inside tiles %s ps, elsewhere %s ps" \
-        $name [expr {$total * 1e12}] [expr {$tns * 1e12}] \
-        [expr {$tiles_worst eq "" ? "none" : [format %.1f [expr {$tiles_worst * 1e12}]]}] \
-        [expr {$top_worst eq "" ? "none" : [format %.1f [expr {$top_worst * 1e12}]]}]]
+        $name $total $tns [worst $kind u_tile_* 1] [worst $kind u_tile_* 0]]
     set limit [expr {$kind eq "min" ? $hold_margin : 0}]
-    if {$total * 1e12 < $limit} {
-        lappend failures [format "%s slack %.1f ps is below %s ps" $name [expr {$total * 1e12}] $limit]
+    if {$total < $limit} {
+        lappend failures [format "%s slack %.1f ps is below %s ps" $name $total $limit]
     }
 }
 
+set report [open $report_file a]
 foreach line $lines {
     puts $report $line
     puts "flat-timing $mode $corner: $line"
