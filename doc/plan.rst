@@ -469,7 +469,10 @@ checksum lanes fill a west strip, and the comparator, collector and the
 drain and status registers a south strip. With 89.10 um tiles and 11.88 um
 channels (44 rows) the array is 392.04 um square. One channel's width is
 kept north and east of it, and a south strip of 24.03 um, which gives a die
-of 475.52 x 432.27 um and leaves a west strip of 67.28 um. The channels and
+of 475.52 x 432.27 um and leaves a west strip of 67.28 um. Each tile's
+x is then snapped to the top's 48 nm M5 track pitch, because the tile's
+pins sit on the M5 tracks of its own origin, so the channels measure
+11.84 to 11.90 um. The channels and
 edge spaces carry soft placement blockages, so that only trunk and repair
 buffers stand there. ``rst_n`` enters at the middle of the south edge,
 because its raw pin feeds the valid flops at both the west and east edges. Operand pins are on the west edge,

@@ -68,3 +68,13 @@ Overflow and DRC apply to routed runs only.
      - 0
      - 0
      - 4,162.7
+   * - top-route-01
+     - 6a327c0
+     - gemm_top
+     - GDS; sign-off stopped before DRC ended
+     - -104.7 (sign-off, SS)
+     - see record
+     - -30.5 (sign-off, SS); -28.9 (FF)
+     - 0
+     - 21 router markers
+     - 10,168.3 (top's own cells, global route)
