@@ -49,15 +49,53 @@ set report_file $::env(FLAT_REPORT)
 set failures {}
 
 # Annotation
-# Every loaded net must carry extracted parasitics.
+# Every driver of a net with loads must carry extracted parasitics. Drivers
+# without a load, such as the clock tree's dummy loads and unused tie
+# outputs, have no wire to extract and are counted apart.
 sta::redirect_string_begin
-report_parasitic_annotation
-set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+report_parasitic_annotation -report_unannotated
+set annotation [split [sta::redirect_string_end] \n]
+if {![regexp {^Found (\d+) unannotated drivers} [lindex $annotation 0] -> listed]} {
     error "no count of unannotated drivers in report_parasitic_annotation"
 }
+set unannotated 0
+set unloaded 0
+set partial -1
+foreach line [lrange $annotation 1 end] {
+    set name [string trim $line]
+    if {$name eq ""} continue
+    if {[regexp {^Found (\d+) partially unannotated drivers} $name -> partial]} break
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+        error "report_parasitic_annotation names $name, which is no pin"
+    }
+    set loads 0
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net]} {
+        foreach other [get_pins -quiet -of_objects $net] {
+            if {[get_property $other direction] eq "input"} {
+                incr loads
+            }
+        }
+        incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    }
+    if {$loads} {
+        incr unannotated
+    } else {
+        incr unloaded
+    }
+}
+if {$partial < 0} {
+    error "no count of partially annotated drivers in report_parasitic_annotation"
+}
+if {$unannotated + $unloaded != $listed} {
+    error "report_parasitic_annotation counts $listed unannotated drivers but lists [expr {$unannotated + $unloaded}]"
+}
 if {$unannotated > 0} {
-    lappend failures "$unannotated drivers have no parasitics"
+    lappend failures "$unannotated drivers of loaded nets have no parasitics"
+}
+if {$partial > 0} {
+    lappend failures "$partial drivers are partly annotated"
 }
 
 # Worst paths
@@ -74,7 +112,7 @@ proc worst {kind pattern inside} {
     }
     return none
 }
-set lines [list "annotation: $unannotated unannotated drivers"]
+set lines [list "annotation: $unannotated loaded drivers unannotated, $partial partly, $unloaded without a load"]
 foreach kind {max min} {
     set name [dict get {max setup min hold} $kind]
     set total [sta::worst_slack -$kind]
