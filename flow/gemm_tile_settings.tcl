@@ -45,6 +45,7 @@ set place(density) 0.62
 
 # Repair
 set repair(setup_margin) 10
+set repair(design_margin) 0     ;# slew and capacitance, percent
 
 # Clock tree
 set cts(buffers)          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}

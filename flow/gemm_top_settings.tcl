@@ -41,6 +41,7 @@ set pdn(m9_width)   1.6
 set pdn(m9_pitch)   21.6
 set pdn(pin_layer)  M9
 set pdn(top_layer)  M9
+set pdn(tile_halo)  1.08  ;# um, as the rows' cut around each tile
 
 # Routing
 set routing(signal) M2-M7
@@ -62,6 +63,7 @@ set place(density) 0.5
 
 # Repair
 set repair(setup_margin) 10
+set repair(design_margin) 15    ;# slew and capacitance: % of the limits kept in hand, since routed slews read higher than placed ones
 
 # Clock tree
 set cts(buffers)          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}

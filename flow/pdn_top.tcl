@@ -38,7 +38,11 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Tiles
 # Each tile's M6 straps are its supply pins, reached from the M7 straps.
-define_pdn_grid -name tiles -macro -cells gemm_tile -voltage_domains CORE
+# The halo stops the top's M5 and M6 straps short of the tiles' edges, where
+# the tiles' scan-chain pins stand on M5 every 0.412 um; straps up to the
+# edge shorted to those pins in detailed routing.
+define_pdn_grid -name tiles -macro -cells gemm_tile -voltage_domains CORE \
+    -halo $pdn(tile_halo)
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen

@@ -8,7 +8,8 @@ estimate_parasitics -placement
 
 # Every port that switches gets a buffer of its own next to the pin.
 buffer_ports -inputs -outputs
-repair_design -verbose
+repair_design -verbose -slew_margin $repair(design_margin) \
+    -cap_margin $repair(design_margin)
 
 estimate_parasitics -placement
 report_stage electrical
