@@ -9,11 +9,14 @@ set_routing_layers -signal $routing(signal) -clock $routing(clock)
 set_wire_rc -clock -layer $cts(wire_layer)
 estimate_parasitics -placement
 
-repair_clock_inverters
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
-    -buf_list $cts(buffers) -root_buf $cts(root_buffer) \
-    -sink_clustering_size $cts(cluster_size) \
-    -sink_clustering_max_diameter $cts(cluster_diameter)
+source [file join [file dirname [info script]] clock_tree.tcl]
+if {[info exists cts(tile_tree)] && $cts(tile_tree)} {
+    # The tiles on a tree of their own (the top)
+    build_split_clock_tree
+} else {
+    repair_clock_inverters
+    clock_tree_synthesis {*}[clock_tree_args]
+}
 estimate_parasitics -placement
 detailed_placement
 

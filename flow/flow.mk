@@ -39,9 +39,9 @@ endef
 
 # One OpenROAD stage
 # $(1) level, $(2) stage, $(3) script, $(4) input, $(5) output,
-# $(6) settings arrays that the stage reads
+# $(6) settings arrays that the stage reads, $(7) other scripts that it sources
 define flow_stage
-$(call content_stamp,$(FLOW_BUILD)/$(1)/stamps/$(2),flow/common.tcl flow/$(3) $(SDC_$(1)),$(6),$(SETTINGS_$(1)))
+$(call content_stamp,$(FLOW_BUILD)/$(1)/stamps/$(2),flow/common.tcl flow/$(3) $(7) $(SDC_$(1)),$(6),$(SETTINGS_$(1)))
 
 $(5): $(4) $(FLOW_BUILD)/$(1)/stamps/$(2) $(VARS_$(1))
 	@echo "== $(1) $(2)"
@@ -110,7 +110,7 @@ $(eval $(call flow_stage,gemm_tile,global_place,global_place.tcl,$(TILE)/5_pdn.o
 $(eval $(call flow_stage,gemm_tile,stitch,scan_stitch.tcl,$(TILE)/6_global_place.odb,$(TILE)/7_stitch.odb,scan))
 $(eval $(call flow_stage,gemm_tile,repair,repair.tcl,$(TILE)/7_stitch.odb,$(TILE)/8_repair.odb,routing|repair))
 $(eval $(call flow_stage,gemm_tile,detail_place,detail_place.tcl,$(TILE)/8_repair.odb,$(TILE)/9_place.odb,))
-$(eval $(call flow_stage,gemm_tile,cts,cts.tcl,$(TILE)/9_place.odb,$(TILE)/10_cts.odb,routing|route|repair|cts))
+$(eval $(call flow_stage,gemm_tile,cts,cts.tcl,$(TILE)/9_place.odb,$(TILE)/10_cts.odb,routing|route|repair|cts,flow/clock_tree.tcl))
 $(eval $(call flow_stage,gemm_tile,global_route,global_route.tcl,$(TILE)/10_cts.odb,$(TILE)/11_global_route.odb,routing|route|repair|cts))
 $(eval $(call flow_stage,gemm_tile,detail_route,detail_route.tcl,$(TILE)/11_global_route.odb,$(TILE)/12_route.odb,routing|route))
 $(eval $(call flow_stage,gemm_tile,eco,eco.tcl,$(TILE)/12_route.odb,$(TILE)/13_eco.odb,routing|route|repair|cts|eco))
@@ -131,7 +131,7 @@ $(eval $(call flow_stage,gemm_top,global_place,global_place.tcl,$(TOP)/5_pdn.odb
 $(eval $(call flow_stage,gemm_top,stitch,scan_stitch.tcl,$(TOP)/6_global_place.odb,$(TOP)/7_stitch.odb,scan))
 $(eval $(call flow_stage,gemm_top,repair,repair.tcl,$(TOP)/7_stitch.odb,$(TOP)/8_repair.odb,routing|repair))
 $(eval $(call flow_stage,gemm_top,detail_place,detail_place.tcl,$(TOP)/8_repair.odb,$(TOP)/9_place.odb,))
-$(eval $(call flow_stage,gemm_top,cts,cts.tcl,$(TOP)/9_place.odb,$(TOP)/10_cts.odb,routing|route|repair|cts))
+$(eval $(call flow_stage,gemm_top,cts,cts.tcl,$(TOP)/9_place.odb,$(TOP)/10_cts.odb,routing|route|repair|cts,flow/clock_tree.tcl))
 $(eval $(call flow_stage,gemm_top,global_route,global_route.tcl,$(TOP)/10_cts.odb,$(TOP)/11_global_route.odb,routing|route|repair|cts))
 $(eval $(call flow_stage,gemm_top,detail_route,detail_route.tcl,$(TOP)/11_global_route.odb,$(TOP)/12_route.odb,routing|route))
 $(eval $(call flow_stage,gemm_top,eco,eco.tcl,$(TOP)/12_route.odb,$(TOP)/13_eco.odb,routing|route|repair|cts|eco))

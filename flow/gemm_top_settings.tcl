@@ -72,6 +72,18 @@ set cts(wire_layer)       M5
 set cts(cluster_size)     20
 set cts(cluster_diameter) 40
 set cts(hold_margin)      10    ;# ps beyond the SDC's hold uncertainty
+# The tiles get a tree of their own (flow/clock_tree.tcl), whose pins lead
+# the top's registers by the tiles' insertion delay: 173 to 208 ps at SS in
+# the routed tile's view.
+set cts(tile_tree)        1
+set cts(tile_clock_pin)   clk
+set cts(tile_lead)        190   ;# ps
+set cts(delay_buffer)     BUFx12_ASAP7_75t_L
+set cts(tile_step)        24    ;# ps, the delay buffer's own delay at SS
+set cts(tile_steps)       24    ;# at most
+set cts(tile_buffer)      BUFx12_ASAP7_75t_L
+set cts(tile_leaf_buffer) BUFx4_ASAP7_75t_L
+set cts(tile_wire_length) 150   ;# um, longer clock wires get repeaters
 
 # Routing effort
 set route(adjustment)    {M2-M3 0.3 M4-M7 0.15}
