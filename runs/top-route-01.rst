@@ -108,34 +108,79 @@ and four register stages from the operand port to every tile (the
 farthest, ``u_tile_0_3``, is 574.5 um away). ``make scan-shift-top``
 shifted all 38 chains through the final netlists of the top and tiles.
 
-``signoff run signoff/gemm_top.toml -j 8`` ran for 55 minutes and was then
-stopped, because its DRC deck had covered only 88 of 423 windows. By then:
+Sign-off
+--------
+
+A first ``signoff run signoff/gemm_top.toml -j 8`` was stopped after 55
+minutes with its DRC deck at 88 of 423 windows. The whole run was then made
+on a kept copy of this database and GDS (``-D top=...``, ``-j 9``, patience
+10) on commit ``2469c19``, and took 87 minutes, DRC 5,196 s of them:
+
+.. code-block:: text
+
+   OPEN  slack        22 of 30 items passed, 501 s
+   OPEN  clocks       7 of 10 items passed, 961 s
+           fail port_skew/func/SS/clk: 0.072426 ns (at most 0.0588), u_drain_collector/read_pointer[0]$_SDFFE_PN0P_/CLK at 0.7995, mean 0.7271; 39 of 456 port registers over
+           fail slew/func/TT: 145.34 ps (at most 60), u_operand_port/skid_data[246]$_DFF_P_/CLK; 21 of 10545 pins over
+   OPEN  lvs          6 of 7 items passed, 1203 s
+   PASS  ir           2 of 2 items passed, 1575 s
+   OPEN  routing      4 of 9 items passed, 2483 s
+   PASS  mutants      2 of 2 items passed, 2823 s
+   OPEN  drc          3 of 4 items passed, 5196 s
+           fail rule/M5.AUX.3: 4 of 'M5 may not bend' at (102.05, 329.00) in gemm_top, (102.07, 329.00) in gemm_top, (107.42, 329.00) in gemm_top and 1 more; stock blocks have none
+           note: the deck ran on 423 of the die's 2112 windows; --seed draws others
+           note: 179078 markers lie in 18 rules that stock blocks break too, and are not judged
+   SIGNOFF FAIL gemm_top (not signed off): 21 passed; failed: rtl, levels; open: routing, drc, lvs, slack, clocks, electrical, record
+
+``rtl`` and ``levels`` failed only on their pending rows, which no longer
+fail and are gone. Every other miss is on a row of ``signoff/pending``:
 
 =====================  ==================================================
 Check                  Result
 =====================  ==================================================
 bench, coverage        pass (15 runs; 99.7% lines, 98.6% branches)
-mutants                pass
-design, size, lock     pass
-slack                  open: func setup -104.7 ps SS (48 endpoints),
-                       -2.2 ps TT, +54.5 ps FF; hold -30.5 ps SS,
-                       -28.2 ps TT, -28.9 ps FF (277 endpoints), the
-                       same hold in shift; shift setup +5.42 ns
-electrical             open: 93 slew and 6 capacitance violations at SS
-clocks                 open: 3 of 10 items
-routing                open: 4 of 9 items (the 21 markers)
-lvs                    open: 1 of 7 items
+mutants                pass (90% of all, 80% of control)
+design, size, lock,    pass
+placement, grid,
+macros, parasitics,
+crossings, structure,
+equiv, gatesim, power,
+corners, exceptions,
+constrained, sdc, rtl,
+levels, goals
+slack                  open: func setup -104.7 ps at SS (48 endpoints),
+                       -2.2 ps at TT, +54.5 ps at FF; hold -30.5 ps at
+                       SS, -28.2 ps at TT, -28.9 ps at FF (277
+                       endpoints), the same hold in shift; shift setup
+                       +5.42 ns
+electrical             open: 92 slew and 5 capacitance violations at SS
+clocks                 open: port skew 72.4 ps (limit 58.8), clock-pin
+                       slew 145 ps at TT (limit 60)
+routing                open: the 21 router markers
+lvs                    open: shorts, VSS to chain_data nets at the same
+                       pins
+drc                    open: M5.AUX.3, 4 markers at the same pins
 ir                     0.90% on VDD, 0.81% on VSS, against 2.2%
-drc, rtl, levels       not finished
+record                 open: no row for the top in runs/signoff.csv
+power                  102.5 mW at TT, 90.0 mW of it in the 16 tiles
 =====================  ==================================================
 
-Every other check failed only on rows of ``signoff/pending`` that no longer
-fail (gatesim, equiv, structure, crossings, placement, macros, grid,
-antenna, parasitics, corners, power, ir, sdc, constrained, exceptions);
-those rows are gone.
+Of the 48 setup misses at SS, 33 are ``op_data`` inputs into the operand
+port's pin registers, by up to 15.7 ps: the port budget counts from the
+registers' mean arrival (727 ps), and the pin registers sit earlier in the
+tree. The rest are tile scan ports and the column trunk into
+``u_tile_0_1`` and ``u_tile_1_1``.
 
-Flat timing (``make flat-timing``, OpenSTA, one mode and corner a session,
-about 8 minutes each) ran in all four sessions and fails in each:
+Flat timing
+-----------
+
+``make flat-timing`` (OpenSTA, one mode and corner a session, about 8
+minutes each) first reported 3,666 drivers without parasitics in every
+session. They were the clock trees' dummy loads (``clkload*``, 2,720 of
+them inside the tiles) and unused tie outputs, which drive no load. The
+check now counts only drivers of loaded nets (commit ``ff5e543``); on this
+database it reads 0 of them unannotated, and 501,072 when the top's SPEF
+is given for the tiles. Its figures:
 
 =====================  =============  =============  ==============
 Mode, corner           setup WNS      hold WNS       hold in tiles
@@ -146,10 +191,17 @@ shift, SS              +5,439.6 ps    -34.9 ps       +22.3 ps
 shift, FF              +5,605.2 ps    -64.3 ps       -64.3 ps
 =====================  =============  =============  ==============
 
-In every session 3,666 drivers stay without parasitics, and the column
-trunk's wire into ``u_tile_0_1`` takes 1,267 ps, so that path reads
--447.8 ps where the top's own timing with the tile's Liberty view gives
--94 ps. The two SPEFs are probably not joined correctly at the tile pins;
-until that is found these figures do not stand for the design. The hold
-figures "in tiles" count paths that end inside a tile, including those
-that start at the top.
+The setup miss at SS lies inside ``u_tile_0_1`` behind the column trunk:
+the trunk's wire reaches the tile pin with 2.7 ns of slew, which the
+tile's own netlist feels, while the tile's Liberty view, whose tables end
+far below that slew, gives -94 ps. Hold "in tiles" counts paths that end
+inside a tile, including those that start at the top.
+
+What followed
+-------------
+
+The tiles' macro grid got a halo so that the top's straps stop short of
+the tiles' edges; the flow SDC got sign-off's 320 ps slew limit for the
+whole design, so that repair buffers the trunk; and the tiles got a clock
+tree of their own (``top-cts-trial-02``). The top was rebuilt from
+synthesis's netlist with these (``top-route-02``).
