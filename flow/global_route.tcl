@@ -20,7 +20,13 @@ repair_design -slew_margin $repair(design_margin) -cap_margin $repair(design_mar
 repair_timing -setup -setup_margin $repair(setup_margin) -repair_tns 100
 repair_timing -hold -hold_margin $cts(hold_margin)
 detailed_placement
-global_route -end_incremental -congestion_report_file $congestion
+# On the top the incremental update once stopped on an edge whose usage had
+# gone below zero (GRT-0229, usage=65535, after 1,623 hold buffers); the
+# whole design is then routed again, which takes a few minutes.
+if {[catch {global_route -end_incremental -congestion_report_file $congestion} message]} {
+    utl::warn FLW 66 "incremental global routing stopped ($message); routing every net again"
+    global_route -congestion_report_file $congestion -verbose
+}
 check_placement -verbose
 
 estimate_parasitics -global_routing
