@@ -71,10 +71,20 @@ Overflow and DRC apply to routed runs only.
    * - top-route-01
      - 6a327c0
      - gemm_top
-     - GDS; sign-off stopped before DRC ended
+     - GDS; whole sign-off run (2469c19), FAIL on stale rows, else OPEN
      - -104.7 (sign-off, SS)
-     - see record
+     - -716.9 (sign-off, SS)
      - -30.5 (sign-off, SS); -28.9 (FF)
      - 0
-     - 21 router markers
-     - 10,168.3 (top's own cells, global route)
+     - 21 router markers; DRC 4 (M5.AUX.3)
+     - 9,657.3 (top's own cells, sign-off)
+   * - top-cts-trial-02
+     - 56d9d1d
+     - gemm_top
+     - clock tree, tiles' tree apart (trial, before repair)
+     - -189.4
+     - -706.6
+     - -100.3
+     - --
+     - --
+     - 8,985.8 (top's own cells)
