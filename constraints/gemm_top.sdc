@@ -65,7 +65,11 @@ if {$sdc_mode eq "func"} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The views for integration are written without the port drivers, since
+# write_timing_model would count the clock driver's delay into every arc.
+if {![info exists ::abstract_view]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 set clock [at_mean_arrival clk]

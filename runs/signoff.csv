@@ -11,3 +11,17 @@ gemm_tile,setup_slack_ns,0.090867
 gemm_tile,synth_cells,30444
 gemm_tile,timed_endpoints,14276
 gemm_tile,wire_length_um,127535
+gemm_top,bench_check_cycles,53
+gemm_top,bench_macs_per_cycle,256
+gemm_top,cell_area_um2,9786.85
+gemm_top,core_area_um2,201652
+gemm_top,die_area_um2,205555
+gemm_top,excepted_endpoints,0
+gemm_top,exceptions,2
+gemm_top,hold_slack_ns,-0.047355
+gemm_top,period_ns,1.176
+gemm_top,power_mw,102.567
+gemm_top,setup_slack_ns,-0.079283
+gemm_top,synth_cells,50818
+gemm_top,timed_endpoints,48422
+gemm_top,wire_length_um,700098
