@@ -438,6 +438,14 @@ flow itself times one SDC at 1.176 ns with ``scan_en`` free, because with it
 held the scan-in hold checks drop out and the gated branches go untimed, so
 the shift paths would get no hold repair.
 
+At the top the tiles take the clock from a tree of their own: an H-tree in
+the channels (a buffer at the middle of the array, one for each half, one
+for each 2 x 2 group of tiles and one beside each tile's clock pin), fed
+from the same net as the top's own tree and delayed until the tile pins
+lead the top's registers by the tiles' insertion delay, 173 to 208 ps at
+SS in the tile's view (``flow/clock_tree.tcl``). The tree builder makes
+the top registers' and clock gates' tree alone.
+
 Sizes and floorplan
 -------------------
 

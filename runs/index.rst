@@ -88,3 +88,13 @@ Overflow and DRC apply to routed runs only.
      - --
      - --
      - 8,985.8 (top's own cells)
+   * - top-route-02
+     - a26373c
+     - gemm_top
+     - GDS; whole sign-off run, FAIL on ir, else OPEN
+     - -79.3 (sign-off, SS)
+     - -435.7 (sign-off, SS)
+     - -31.9 (sign-off, SS); -47.4 (FF)
+     - 0
+     - 0 router markers; DRC 0
+     - 9,786.9 (top's own cells, sign-off)

@@ -9,9 +9,9 @@ design has two levels: a logic-only tile, `gemm_tile`, that owns a 4 x 4 part
 of C, and a top, `gemm_top`, that places 16 tiles and holds the operand
 port, the checksum lanes, the comparator and the recompute sequencer.
 
-![Routed top](runs/top-route-01.png)
+![Routed top](runs/top-route-02.png)
 
-The routed top (`runs/top-route-01.rst`), one colour a unit: the 16 tiles
+The routed top (`runs/top-route-02.rst`), one colour a unit: the 16 tiles
 (red) with 11.9 um channels, the two checksum lanes (blue, orange) and the
 operand port, router and trunk registers in the west strip, and the drain
 collector (purple) and comparator (brown) in the south strip. The green
@@ -27,76 +27,90 @@ with the test or run that covers each.
 
 The tile is signed off: `signoff run signoff/gemm_tile.toml` gives SIGNOFF
 PASS on its routed GDS (`runs/tile-route-01.rst`). The top is not signed
-off. Its first pass reached GDS with the tiles merged, and a whole
-`signoff run signoff/gemm_top.toml` was started on it. All other checks had reported when the run was stopped
-at the end of the session, but the DRC deck had covered 88 of its 423 windows in 45 minutes, and `rtl` and
-the project checks had not reported. `signoff/pending` lists each check
-that failed or did not finish, with its figure. The main misses are setup
-and hold on the paths into and out of the tiles and 21 router markers at
-the tile scan-chain pins. IR drop (0.90%), scan, mutants, coverage and the
-bench pass.
+off. Two whole `signoff run signoff/gemm_top.toml` runs have been made on
+it:
+
+- `top-route-01`, the first pass (its database corrected in place before
+  detailed routing): open slack, clocks, electrical, routing, LVS and DRC,
+  all listed in its record.
+- `top-route-02`, the top rebuilt from the committed flow with the fixes
+  that the first run called for (power straps clear of the tiles' edges, a
+  slew limit for repair, the tiles on a clock tree of their own): DRC, LVS
+  and routing pass, and 25 checks in all. It fails on IR drop (8.56% on
+  VDD, against 2.2%), whose cause is found (see What is open), and is open
+  on setup (-79.3 ps at SS), hold (-47.4 ps at FF), 11 slew violations and
+  the clock-pin slew at TT (70.7 ps against 60). `signoff/pending` lists
+  each with its figure.
+
+`make handoff` writes both levels' views for integration (GDS, LEF,
+Liberty at SS, TT and FF, one corner a session, netlist, SPEF and SDC)
+into `build/handoff/`; the top's come from top-route-02 and carry its
+misses.
+
+The figures below are top-route-02's unless a row says otherwise; the
+flow at commit `a26373c` builds that database, and `169bed8` holds its
+pending rows and recorded figures.
 
 The RTL is frozen at commit `db5f380`; `rtl/` has not changed since. Any
 later RTL change needs a reason from a report, a review finding or a
-failing test. The first such change is known: the top's timing report asks
+failing test. The first such change is known: the top's timing reports ask
 for registers on the tile scan ports (see What is open).
 
 ## Targets and results
 
 Figures come from the runs named, on the commits given in `runs/index.rst`.
 Timing is sign-off's unless the run says otherwise. Bench figures are from
-`signoff run --only bench` and the tile's whole run.
+`signoff run --only bench` and the whole runs.
 
 | Target | Specification | Tile | Top | Run |
 |---|---|---|---|---|
-| Clock, setup at SS | 1.176 ns (850 MHz) | +90.9 ps func, +5.77 ns shift | -104.7 ps func (48 endpoints), +5.42 ns shift | tile-route-01, top-route-01 |
-| Hold at FF | 8 ps uncertainty, 10 ps margin in the flow | +6.9 ps func and shift | -30.5 ps at SS, -28.9 ps at FF, in both modes | tile-route-01, top-route-01 |
-| Flat timing | the top with every tile's SPEF, both modes, SS and FF | -- | fails: 3,666 drivers unannotated at the tile boundary; setup -447.8 ps at SS, hold -64.3 ps at FF | top-route-01 |
+| Clock, setup | 1.176 ns (850 MHz) | +90.9 ps at SS func, +5.77 ns shift | -79.3 ps at SS func (33 endpoints), +29.3 ps at TT, +68.5 ps at FF; +5.39 ns shift | tile-route-01, top-route-02 |
+| Hold | 8 ps uncertainty, 10 ps margin in the flow | +6.9 ps at FF, func and shift | -31.9 ps at SS, -37.9 ps at TT, -47.4 ps at FF (475 endpoints), in both modes | tile-route-01, top-route-02 |
+| Clock tree | port registers within 5% of the period; clock-pin slew 60 ps at TT | latency 211 ps, skew 23 ps, pass | latency 538 ps, port skew 58.6 ps (pass), clock-pin slew 70.7 ps (6 pins) | tile-route-01, top-route-02 |
+| Flat timing | the top with every tile's SPEF, both modes, SS and FF | -- | every loaded net annotated; setup -105.2 ps at SS; hold -31.9 ps at SS, -47.4 ps at FF; inside the tiles -73.9 ps setup, -6.1 ps hold | top-route-02 |
 | Throughput | 256 MACs a cycle | -- | 256 | bench `test=workload` |
 | Check time | at most 64 cycles | -- | 53, 56 for 4n + 1 beats | bench |
-| Cells | tile 53,200, top's own 39,600 planned | 30,444 synthesized | 46,584 synthesized, within 1.5 times the plan | tile-place-01, top-place-01 |
-| Utilization | tile 58% routed | 55.5% | -- (no target) | tile-route-01, top-route-01 |
-| Shape | tile square; top 1.1 : 1, channels at most 12 um | 89.10 um square | 475.52 x 432.27 um, channels 11.86 to 11.90 um | `make targets` |
+| Cells | tile 53,200, top's own 39,600 planned | 30,444 synthesized | 46,584 synthesized, within 1.5 times the plan; 69,506 placed; 503,214 at both levels | tile-place-01, top-place-01, top-route-02 |
+| Utilization | tile 58% routed | 55.5% | 68.1% with the tiles (no target) | tile-route-01, top-route-02 |
+| Shape | tile square; top 1.1 : 1, channels at most 12 um | 89.10 um square | 475.52 x 432.27 um, channels 11.84 to 11.89 um | `make targets` |
 | Routing layers | tile M1 to M6; top M1 to M7, power M8 and M9 | M2 to M6 | M2 to M7, supply to M9 | `make targets` |
-| SLVT share | at most 35% of cells | 28.0% | 17.9% of its own cells | `make targets` |
+| SLVT share | at most 35% of cells | 28.0% | 18.2% of its own cells | `make targets` |
 | Register file | at most 30% of tile cell area | 9.1%, loop slack +117.8 ps at SS | -- | `make targets` |
 | Operand reach | 4 cycles to the farthest tile | -- | 4 stages to every tile, the farthest 574.5 um from the port | `make targets` |
-| Static IR drop | 3% a rail: 0.8% tile, 2.2% top | 0.23% | 0.90% VDD, 0.81% VSS | tile-route-01, top-route-01 |
-| DRC, LVS | clean | 0, pass | 21 router markers; DRC deck not finished; LVS 1 of 7 items fails | tile-route-01, top-route-01 |
-| Power | at 850 MHz on the workload | 5.62 mW (TT) | not read before the run was stopped | tile-route-01, top-route-01 |
+| Static IR drop | 3% a rail: 0.8% tile, 2.2% top | 0.23% | 8.56% VDD (fails); top-route-01 0.90% | tile-route-01, top-route-02 |
+| DRC, LVS | clean | 0, pass | 0, pass (DRC on 423 of 2,112 windows) | tile-route-01, top-route-02 |
+| Power | at 850 MHz on the workload | 5.62 mW (TT) | 102.6 mW (TT), 90.0 mW of it in the tiles | tile-route-01, top-route-02 |
 | Coverage | 90% of lines and branches | 99.4%, 99.1% | 99.7%, 98.6% | CI |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | 27 of 30, 16 of 20 | CI |
-| Scan chains | about 2,500 flops at most | 2 x 1,751, shift passes on the final netlist | 6 x about 1,758 of its own; all 38 chains shift on the final netlists | `make scan-shift-tile`, `make scan-shift-top` |
+| Scan chains | about 2,500 flops at most | 2 x 1,751, shift passes on the final netlist | 6 x about 1,758 of its own; all 38 chains shift on top-route-02's final netlists | `make scan-shift-tile`, `make scan-shift-top` |
 
 ## What is open
 
-- The top's timing. The column operand trunk drives one bit into the four
-  tiles of a column from one register, and its nets run around the tiles
-  in the channels; the tile scan chains run from the top's pins straight
-  through a tile, so in func their ports hold a tile's clock latency
-  against the 765 ps budget; and `rst_n` crosses from the middle of the
-  south edge to `op_ready` at the west edge. Registers on the tile scan
-  ports, a register stage or repeaters on the column trunk over M7, and
-  `op_ready` near the south end of the west edge are the next changes.
-- The top's clock tree. The tiles' 173 to 208 ps insertion delay puts the
-  top's registers 500 to 860 ps down the tree, and hold repair then added
-  15,600 buffers. Hold still fails on the scan inputs into the tiles.
-- The top's routing. 21 router markers remain where tile scan-chain pins
-  on M5 meet the top's M5 VSS straps in the channels between tile rows.
-  The straps must stand clear of the chain pins.
-- Flat timing. `make flat-timing` runs, but 3,666 drivers stay unannotated
-  where the tiles' SPEF meets the top's, so it fails on that alone. Its
-  hold inside the tiles at SS (+6.4 ps) agrees with the tile's own run.
-- The top's database of this pass was corrected in place before detailed
-  routing (tiles moved onto the M5 track pitch, east and west pins redrawn
-  along M4). The committed floorplan and pin stages now do both, but the
-  top has not been rebuilt from them. Its placement also used the placed
-  tile's Liberty views; the tree and everything after it used the routed
-  tile's.
+- IR drop at the top. The 1.08 um strap halo round the tiles, as wide as
+  the rows' own cut, took the M5 straps off the first cell row beside each
+  tile, whose rails then reach the grid only at the vertical channels (6
+  via stacks on a rail where top-route-01 had 57). A halo of about 0.5 um
+  keeps the straps clear of the tile pins and over that row; it needs a
+  new run from the power grid on.
+- The top's setup. The tile scan chains run from the top's pins straight
+  through a tile, so in func their ports hold a tile's clock latency and
+  output arc against the 765 ps budget outside; registers on the tile scan
+  ports at the top's edge are the next RTL change. `rst_n` crosses from
+  the middle of the south edge to `op_ready` at the west edge (-79.3 ps).
+  The operand pin registers sit earlier in the tree than the registers'
+  mean arrival that the port budget counts from (-37.2 ps).
+- The top's hold and clock tree. The tiles hang on a tree of their own,
+  but the registers' tree still spreads 535 to 677 ps at SS behind the
+  clock gates, and hold repair adds about 13,600 buffers; hold misses at FF
+  are between registers behind different gates in the drain collector and
+  checksum lane 0. Six clock pins in the operand port see 70.7 ps of slew
+  at TT.
+- The top's global routing uses no M7: the nets to the tiles run in the
+  channels. Eleven slew violations remain at SS after repair.
 - The tile's ECO stage: its first try stopped on a pin beside a new hold
   buffer (DRT-1231); the version that reroutes the cells' neighbours was
-  stopped unfinished, since the tile passes without it.
-- The top's views for integration (`make handoff`) have not been built.
+  stopped unfinished, since the tile passes without it. The top's ECO
+  stage has not been run.
 - Mutants that survive at the top and that no test at the ports can reach:
   the comparator's start waiting for the checksum lanes (the lanes always
   finish first), an inverted clock on one operand-buffer clock gate, the tag
