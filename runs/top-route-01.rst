@@ -140,14 +140,10 @@ Check                  Result
 =====================  ==================================================
 bench, coverage        pass (15 runs; 99.7% lines, 98.6% branches)
 mutants                pass (90% of all, 80% of control)
-design, size, lock,    pass
-placement, grid,
-macros, parasitics,
-crossings, structure,
-equiv, gatesim, power,
-corners, exceptions,
-constrained, sdc, rtl,
-levels, goals
+every other check      pass: design, size, lock, placement, grid, macros,
+                       parasitics, crossings, structure, equiv, gatesim,
+                       power, corners, exceptions, constrained, sdc, rtl,
+                       levels, goals
 slack                  open: func setup -104.7 ps at SS (48 endpoints),
                        -2.2 ps at TT, +54.5 ps at FF; hold -30.5 ps at
                        SS, -28.2 ps at TT, -28.9 ps at FF (277

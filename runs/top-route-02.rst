@@ -156,7 +156,7 @@ slew violations, SS    92                    11
 router markers         21                    0
 DRC (judged rules)     4                     0
 LVS                    1 short               pass
-IR drop, VDD           0.90%                 8.56%
+IR drop, VDD / VSS     0.90% / 0.81%         8.56% / 1.09%
 power, TT              102.5 mW              102.6 mW
 top's own cell area    9,657.3 um2           9,786.9 um2
 =====================  ====================  ====================

@@ -77,7 +77,7 @@ Timing is sign-off's unless the run says otherwise. Bench figures are from
 | SLVT share | at most 35% of cells | 28.0% | 18.2% of its own cells | `make targets` |
 | Register file | at most 30% of tile cell area | 9.1%, loop slack +117.8 ps at SS | -- | `make targets` |
 | Operand reach | 4 cycles to the farthest tile | -- | 4 stages to every tile, the farthest 574.5 um from the port | `make targets` |
-| Static IR drop | 3% a rail: 0.8% tile, 2.2% top | 0.23% | 8.56% VDD (fails); top-route-01 0.90% | tile-route-01, top-route-02 |
+| Static IR drop | 3% a rail: 0.8% tile, 2.2% top | 0.23% | 8.56% VDD (fails), 1.09% VSS; top-route-01 0.90% and 0.81% | tile-route-01, top-route-02 |
 | DRC, LVS | clean | 0, pass | 0, pass (DRC on 423 of 2,112 windows) | tile-route-01, top-route-02 |
 | Power | at 850 MHz on the workload | 5.62 mW (TT) | 102.6 mW (TT), 90.0 mW of it in the tiles | tile-route-01, top-route-02 |
 | Coverage | 90% of lines and branches | 99.4%, 99.1% | 99.7%, 98.6% | CI |
