@@ -41,7 +41,7 @@ set pdn(m9_width)   1.6
 set pdn(m9_pitch)   21.6
 set pdn(pin_layer)  M9
 set pdn(top_layer)  M9
-set pdn(tile_halo)  1.08  ;# um, as the rows' cut around each tile
+set pdn(tile_halo)  0.5   ;# um: clear of the tile pins, but under the rows' 1.08 um cut, so that the first row keeps its straps
 
 # Routing
 set routing(signal) M2-M7
