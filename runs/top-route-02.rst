@@ -178,4 +178,7 @@ the 1.08 um strap halo round the tiles, as wide as the rows' own cut, also
 took the M5 straps off the first cell row beside each tile, so that row's
 rails reach the grid only at the vertical channels. A halo narrower than
 the rows' cut (about 0.5 um) keeps the straps clear of the tile pins and
-over the first row's rails; it needs a new run from the power grid on.
+over the first row's rails. The flow now uses 0.5 um (commit ``8be4ec5``):
+its power grid stage gives the same rail 57 via stacks again, and no strap
+ends within 0.3 um of a tile's north or south edge. Nothing after the
+power grid has been run with it.

@@ -49,7 +49,9 @@ misses.
 
 The figures below are top-route-02's unless a row says otherwise; the
 flow at commit `a26373c` builds that database, and `169bed8` holds its
-pending rows and recorded figures.
+pending rows and recorded figures. The flow has since changed only in the
+strap halo round the tiles (`8be4ec5`), which has not been run past the
+power grid.
 
 The RTL is frozen at commit `db5f380`; `rtl/` has not changed since. Any
 later RTL change needs a reason from a report, a review finding or a
@@ -89,9 +91,11 @@ Timing is sign-off's unless the run says otherwise. Bench figures are from
 - IR drop at the top. The 1.08 um strap halo round the tiles, as wide as
   the rows' own cut, took the M5 straps off the first cell row beside each
   tile, whose rails then reach the grid only at the vertical channels (6
-  via stacks on a rail where top-route-01 had 57). A halo of about 0.5 um
-  keeps the straps clear of the tile pins and over that row; it needs a
-  new run from the power grid on.
+  via stacks on a rail where top-route-01 had 57). The flow now has a
+  0.5 um halo (commit `8be4ec5`), which keeps the straps clear of the tile
+  pins and over that row: its power grid stage gives that rail 57 via
+  stacks again. The rest of the flow has not been run with it, so the
+  figures here are still top-route-02's.
 - The top's setup. The tile scan chains run from the top's pins straight
   through a tile, so in func their ports hold a tile's clock latency and
   output arc against the 765 ps budget outside; registers on the tile scan
