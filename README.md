@@ -49,9 +49,10 @@ misses.
 
 The figures below are top-route-02's unless a row says otherwise; the
 flow at commit `a26373c` builds that database, and `169bed8` holds its
-pending rows and recorded figures. The flow has since changed only in the
-strap halo round the tiles (`8be4ec5`), which has not been run past the
-power grid.
+pending rows and recorded figures. Since then the top's SDC leaves out its
+port drivers for the views only (`169bed8`), and the strap halo round the
+tiles has changed (`8be4ec5`); the halo has not been run past the power
+grid.
 
 The RTL is frozen at commit `db5f380`; `rtl/` has not changed since. Any
 later RTL change needs a reason from a report, a review finding or a
