@@ -2,7 +2,7 @@
 
 # Floorplan
 set floorplan(utilization)  0.58    ;# cells and taps over the core, routed
-set floorplan(growth)       0.08    ;# scan netlist to routing, low end while timing is met
+set floorplan(growth)       0.04    ;# scan netlist to routing: 4.4% in tile-route-01 (4,162.7 um2 from 3,986.6)
 set floorplan(core_margin)  1.08    ;# die edge to core, four rows
 set floorplan(tap_distance) 25
 set floorplan(lanes)        4
@@ -53,7 +53,8 @@ set cts(root_buffer)      BUFx12_ASAP7_75t_L
 set cts(wire_layer)       M5
 set cts(cluster_size)     20
 set cts(cluster_diameter) 40
-set cts(hold_margin)      10    ;# ps beyond the SDC's hold uncertainty
+set cts(hold_margin)      20    ;# ps beyond the SDC's hold uncertainty; flat timing
+                                ;# read hold inside the tiles 13 ps below the tile alone
 
 # Routing effort
 set route(adjustment)    {M2-M3 0.3 M4-M6 0.15}
@@ -64,9 +65,9 @@ set eco(hold_target) 10    ;# ps of hold slack that the ECO aims at
 set eco(halo)        1.0   ;# um around a changed cell whose nets are routed again
 
 # Targets
-# A routed tile must lie between 55% and 58%. Below 55% its core is more
-# than 5% larger than the target needs, and the floorplan is to shrink.
-set target(utilization)    {0.55 0.58}    ;# cells and taps over the core, routed
+# A routed tile must lie between 57% and 59%, the specification's 58% with
+# a point either side.
+set target(utilization)    {0.57 0.59}    ;# cells and taps over the core, routed
 set target(signal_top)     M6
 set target(supply_top)     M6
 set target(slvt_share)     0.35

@@ -21,3 +21,10 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0                # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.035]
+
+# The square outline at the specification's 58% utilization: the routed
+# tile's cells and taps (about 4,195 um2 at RTL freeze) over a core of
+# about 85.1 um, with a ring of 1.08 um, and 1% in hand.
+[[goal]]
+figure = "die_area_um2"
+max = 7680

@@ -67,3 +67,9 @@ min = 256
 [[goal]]
 figure = "bench_check_cycles"
 max = 64
+
+# The 1.1:1 outline that sixteen tiles of the outline above give, with
+# channels of at most 12 um and the strips for the top's own logic.
+[[goal]]
+figure = "die_area_um2"
+max = 200500
