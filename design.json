@@ -23,6 +23,7 @@
     "rtl/recompute_sequencer.sv",
     "rtl/drain_collector.sv",
     "rtl/status_port.sv",
+    "rtl/scan_edge.sv",
     "rtl/gemm_top.sv"
   ],
   "inc": [],

@@ -7,6 +7,9 @@
 #   make -f checks/checks.mk scan-shift-tile SCAN_CUT=1000
 #     runs on a copy of the tile netlist in which the 1000th scan flop has
 #     its SI pin left open, so one chain stops there.
+#   make -f checks/checks.mk scan-shift-top SCAN_TOP_DB=DATABASE
+#     with a top routed before the scan edge registers (top-route-02) stops
+#     at the trace, since no tile chain holds the top's two flops.
 
 SHELL    := /bin/bash
 PYTHON   ?= python3
@@ -47,8 +50,13 @@ reset-x:
 
 # Scan shift
 # $(1) level, $(2) its database, $(3) the tile database for a level that
-# places tiles (empty for the tile), $(4) scan flop to cut (empty for none)
+# places tiles (empty for the tile), $(4) scan flop to cut (empty for none),
+# $(5) the level's flops on each chain through a tile (empty for the tile)
 SCAN_TIMEOUT ?= 4h
+
+# Flops that the scan swap leaves plain, from the level's settings. On a
+# tile chain at the top they are shift stages through their D pins.
+scan_plain = $(shell sed -n 's/^set scan(keep_plain) *{\(.*\)}.*/\1/p' flow/gemm_$(1)_settings.tcl)
 
 define scan_shift
 scan-shift-$(1): SCAN_DIR := $(CHECKS_BUILD)/scan_$(1)
@@ -65,6 +73,7 @@ scan-shift-$(1):
 	$(if $(4),$(PYTHON) checks/scan_chains.py --kit $(CELL_MODELS) cut --flop $(4) \
 		$$(SCAN_DIR)/gemm_$(1).v $$(SCAN_DIR)/cut.v && mv $$(SCAN_DIR)/cut.v $$(SCAN_DIR)/gemm_$(1).v)
 	$(PYTHON) checks/scan_chains.py --kit $(CELL_MODELS) trace --top gemm_$(1) \
+		$(foreach pattern,$(call scan_plain,$(1)),--plain '$(pattern)') $(if $(5),--edge-flops $(5)) \
 		--folder $$(SCAN_DIR) $$(SCAN_DIR)/gemm_*.v
 	$(PYTHON) checks/scan_chains.py --kit $(CELL_MODELS) models \
 		--output $$(SCAN_DIR)/cells.v $$(SCAN_DIR)/gemm_*.v
@@ -83,5 +92,6 @@ SCAN_TOP_DB  ?= build/flow/gemm_top/final.odb
 SCAN_TOP_TILE_DB ?= $(or $(TILE_VIEW_SOURCE),$(SCAN_TILE_DB))
 SCAN_CUT ?=
 
+# Each tile chain passes a plain register at the top's edge on either end.
 $(eval $(call scan_shift,tile,$(SCAN_TILE_DB),,$(SCAN_CUT)))
-$(eval $(call scan_shift,top,$(SCAN_TOP_DB),$(SCAN_TOP_TILE_DB),$(SCAN_CUT)))
+$(eval $(call scan_shift,top,$(SCAN_TOP_DB),$(SCAN_TOP_TILE_DB),$(SCAN_CUT),2))

@@ -2,6 +2,7 @@
 """Scan chains of a placed netlist: cell models for Icarus and chain tracing."""
 
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -217,8 +218,9 @@ def port_bits(module, name):
 class Design:
     """Connectivity of one module: the loads on each net, and the driver of each pin."""
 
-    def __init__(self, modules, name, directions):
+    def __init__(self, modules, name, directions, plain=()):
         self.module = modules[name]
+        self.plain = plain
         parent = {}
 
         def find(bit):
@@ -280,9 +282,16 @@ class Design:
         return [instance for instance, master in self.masters.items()
                 if re.match(r"(DFF|DHL|DLL|SDFL)", master)]
 
+    def kept_plain(self, instance):
+        """A plain flop that the scan swap leaves as it is, by name."""
+        name = instance.lstrip("\\").rstrip()
+        return (re.match(r"DFFHQN", self.masters.get(instance, ""))
+                and any(fnmatch.fnmatchcase(name, pattern) for pattern in self.plain))
+
     def scan_ends(self, net):
         """The scan inputs, scan outputs and child scan inputs that a net reaches
-        through buffers and inverters, each with the number of inversions."""
+        through buffers and inverters, each with the number of inversions. The
+        D pin of a flop kept plain is a scan input, since it shifts in both modes."""
         ends = []
         seen = set()
         queue = [(net, 0)]
@@ -302,6 +311,8 @@ class Design:
                     master = self.masters[where]
                     if pin == "SI" and master.startswith("SDF"):
                         ends.append((kind, where, pin, inversions))
+                    elif pin == "D" and self.kept_plain(where):
+                        ends.append((kind, where, pin, inversions))
                     elif pin == "A" and re.match(r"(BUF|HB)", master):
                         queue.append((self.outputs[(where, "Y")], inversions))
                     elif pin == "A" and re.match(r"(INV|CKINV)", master):
@@ -309,13 +320,16 @@ class Design:
         return ends
 
 
-def trace(modules, top, directions, cache=None):
-    """Every chain of a module, as (input port, output port, flops, inversions, flop names)."""
+def trace(modules, top, directions, plain=(), edge_flops=None, cache=None):
+    """Every chain of a module, as (input port, output port, flops, inversions, flop names).
+
+    A chain that runs through a child must hold edge_flops flops of this
+    module, unless that is None."""
     if cache is None:
         cache = {}
     if top in cache:
         return cache[top]
-    design = Design(modules, top, directions)
+    design = Design(modules, top, directions, plain)
     owner = {}
     chains = []
     problems = []
@@ -325,6 +339,8 @@ def trace(modules, top, directions, cache=None):
         flops = 0
         inversions = 0
         names = []
+        own = 0
+        through_child = False
         while True:
             ends = design.scan_ends(net)
             if len(ends) != 1:
@@ -337,11 +353,15 @@ def trace(modules, top, directions, cache=None):
             kind, where, pin, path_inversions = ends[0]
             inversions += path_inversions
             if kind == "port":
+                if through_child and edge_flops is not None and own != edge_flops:
+                    problems.append("%s: %d flops of %s beside the hardened block, expected %d"
+                                    % (bit, own, top, edge_flops))
                 chains.append((bit, where, flops, inversions, names))
                 break
             if kind == "child":
+                through_child = True
                 child = design.children[where]
-                inner_chains, inner_problems = trace(modules, child, directions, cache)
+                inner_chains, inner_problems = trace(modules, child, directions, cache=cache)
                 if child not in traced_children:
                     traced_children.add(child)
                     problems.extend(inner_problems)
@@ -361,6 +381,7 @@ def trace(modules, top, directions, cache=None):
             owner[where] = bit
             names.append(where)
             flops += 1
+            own += 1
             # the flop's only output is QN
             inversions += 1
             net = design.outputs[(where, "QN")]
@@ -368,9 +389,15 @@ def trace(modules, top, directions, cache=None):
     outside = [flop for flop in design.flops() if flop not in owner]
     if outside:
         problems.append("%s: %d scan flops on no chain (%s)" % (top, len(outside), ", ".join(outside[:5])))
-    plain = design.plain_flops()
+    plain = [flop for flop in design.plain_flops() if not design.kept_plain(flop)]
     if plain:
         problems.append("%s: %d flops without scan (%s)" % (top, len(plain), ", ".join(plain[:5])))
+    kept = [flop for flop in design.plain_flops() if design.kept_plain(flop)]
+    stray = [flop for flop in kept if flop not in owner]
+    if stray:
+        problems.append("%s: %d flops kept plain on no chain (%s)" % (top, len(stray), ", ".join(stray[:5])))
+    if plain or kept:
+        print("%s: %d flops kept plain, %d on chains" % (top, len(kept), len(kept) - len(stray)))
     cache[top] = (chains, problems)
     return chains, problems
 
@@ -431,6 +458,10 @@ def main():
     chains = commands.add_parser("trace", help="trace every chain and write the bench setup")
     chains.add_argument("--top", required=True)
     chains.add_argument("--folder", required=True)
+    chains.add_argument("--plain", action="append", default=[],
+                        help="name pattern of the top's flops that the scan swap leaves plain")
+    chains.add_argument("--edge-flops", type=int,
+                        help="flops of the top on each chain that runs through a hardened block")
     chains.add_argument("netlists", nargs="+")
     arguments = parser.parse_args()
 
@@ -446,7 +477,7 @@ def main():
         modules = parse_netlist(arguments.netlists)
         if arguments.top not in modules:
             raise NetlistError("no module %s in %s" % (arguments.top, " ".join(arguments.netlists)))
-        found, problems = trace(modules, arguments.top, directions)
+        found, problems = trace(modules, arguments.top, directions, arguments.plain, arguments.edge_flops)
         found.sort(key=lambda chain: int(re.search(r"\[(\d+)\]", chain[0]).group(1)))
         for scan_in, scan_out, flops, inversions, _ in found:
             print("chain %-12s -> %-13s %5d flops, %5d inversions" % (scan_in, scan_out, flops, inversions))

@@ -33,8 +33,11 @@ Port               Dir   Width  Use
 =================  ====  =====  =====================================================
 
 Chains 0 to 31 run through the tiles, two each: tile row ``r`` and tile column
-``c`` hold chains ``8r + 2c`` and ``8r + 2c + 1``. Chains 32 to 37 hold the
-top's own 10,545 flops, about 1,760 a chain.
+``c`` hold chains ``8r + 2c`` and ``8r + 2c + 1``. Each of them passes a
+register of the top next to its ``scan_in`` pin and another next to its
+``scan_out`` pin, which take their input in both modes, so a tile chain shifts
+through two flops more than the tile holds. Chains 32 to 37 hold the top's
+own scan flops, about 1,760 a chain.
 
 Operand stream
 --------------
@@ -202,8 +205,15 @@ source that never idles. It is at most 64.
 Reset
 -----
 
-While ``rst_n`` is low, ``op_ready``, ``drain_valid`` and ``status_valid`` are
-low. ``rst_n`` must be held low for at least 4 cycles. After it rises, the
-block clears C, every checkpoint and the expected sums, and ``op_ready``
-first rises at most 24 cycles later. No transfer is taken before that, and a
+``rst_n`` is registered at its pin. A cycle of a reset is a clock cycle at
+whose end ``rst_n`` is sampled low, and the cycles of a reset are counted
+from 1. ``op_ready``, ``drain_valid`` and ``status_valid`` are low from the
+third cycle of a reset on. In the first two cycles they can still be high,
+and a transfer there is lost like any transfer that a reset interrupts.
+
+``rst_n`` must be held low for at least 4 cycles. After it rises, the block
+clears C, every checkpoint and the expected sums, and ``op_ready`` first
+rises exactly 9 cycles later, within the bound of 24 cycles: it is high after
+the ninth rising edge of ``clk`` at which ``rst_n`` is sampled high. No port
+offers or takes a transfer from the third cycle of a reset until then, and a
 beat offered in the first cycle after reset waits for it.

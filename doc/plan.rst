@@ -413,25 +413,51 @@ cycle.
 Reset
 -----
 
-The reset is synchronous. ``rst_n`` is taken by a pin flop and passes through
-a trunk register to each tile's input register, three stages in all. The
-flops behind ``op_ready``, ``drain_valid`` and ``status_valid`` also see the
-raw pin, so the ports offer and take nothing in any cycle of a reset. The
-sequencer waits four cycles after the top leaves reset, one more than the
-tiles need, and then runs the clear; ``op_ready`` first rises nine cycles
-after ``rst_n`` rises. Only
-control state is reset, and the datapath and entries are zeroed by the clear
-that follows. ``rst_n`` must stay low for at least four cycles, so that every
-stage is in reset in the same cycle and no token or command in flight
-survives. ``op_ready`` rises only after every tile has left reset and the
-clear has reached it.
+The reset is synchronous, and every flop that uses it takes it from a
+register. ``rst_n`` goes only to a pin flop. Each region of the top has its
+own copy of that flop one stage later, so that no single net carries the
+reset to the whole top, and the trunks hold the tiles' copies:
+
+=====  ====================  ===================================================
+Stage  Register              Resets
+=====  ====================  ===================================================
+1      ``pin_rst_n``         the ``op_ready``, ``drain_valid`` and ``status_valid``
+                             flops, with their region's copy
+2      ``port_rst_n``        operand port and router
+2      ``lane_rst_n``        one for each checksum lane
+2      ``check_rst_n``       comparator and sequencer
+2      ``drain_rst_n``       drain collector
+2      ``status_rst_n``      status port
+2      ``tile_rst_n``        one for each tile column in the trunks: the trunk's
+                             control registers and the tiles' ``rst_n``
+3      tile input register   the tile
+=====  ====================  ===================================================
+
+The cycles of a reset are the clock cycles at whose end ``rst_n`` is sampled
+low, counted from 1. The pin flop is low from cycle 2 on, so the three port
+flops that take it are low from cycle 3 on, one cycle ahead of the logic
+behind them. A transfer in the first two cycles of a reset still happens at
+the pins and is lost, like any transfer that a reset interrupts.
+
+Only control state is reset, and the datapath and entries are zeroed by the
+clear that follows. ``rst_n`` must stay low for at least four cycles. A reset
+of n cycles holds the three stages low in cycles 2 to n + 1, 3 to n + 2 and
+4 to n + 3, so with four cycles every stage is in reset in cycles 4 and 5,
+and no token or command in flight survives. The sequencer waits four cycles
+after its copy rises, one more than the tiles need, and then runs the clear.
+``op_ready`` first rises nine cycles after ``rst_n`` rises, after every tile
+has left reset and the clear has reached it.
 
 Clocking and test
 -----------------
 
 There is one clock, so nothing crosses a clock domain. Clock gates are the
 kit's ICG behind the ``clock_gate`` wrapper, with the test enable on
-``scan_en``. Every flop is a scan flop. Chains are stitched by location after
+``scan_en``. Every flop is a scan flop, except a plain register at each end of
+every tile chain at the top's edge (64 in all). Those registers are stages of
+the tile chains in both modes, so a tile chain at the top's ports is two
+flops longer than in the tile, and the top's ports see a register instead of
+a tile's clock latency. Chains are stitched by location after
 placement, at most about 2,500 flops each. Sign-off has two modes: ``func``
 (1.176 ns, ``scan_en`` held 0) and ``shift`` (10 ns, ``scan_en`` held 1). The
 flow itself times one SDC at 1.176 ns with ``scan_en`` free, because with it
@@ -482,8 +508,8 @@ x is then snapped to the top's 48 nm M5 track pitch, because the tile's
 pins sit on the M5 tracks of its own origin, so the channels measure
 11.84 to 11.90 um. The channels and
 edge spaces carry soft placement blockages, so that only trunk and repair
-buffers stand there. ``rst_n`` enters at the middle of the south edge,
-because its raw pin feeds the valid flops at both the west and east edges. Operand pins are on the west edge,
+buffers stand there. ``rst_n`` enters on the west edge beside ``clk``, since
+only its pin flop takes it. Operand pins are on the west edge,
 drain and status pins on the east edge. Signals route on M1 to M7, and power
 on M8 and M9 reaches the tiles' M6 supply through M7.
 

@@ -103,7 +103,7 @@ $(eval $(call flow_synthesis,gemm_top))
 
 # Tile stages
 $(eval $(call flow_stage,gemm_tile,floorplan,floorplan_tile.tcl,$(TILE)/1_synth.v,$(TILE)/2_floorplan.odb,floorplan))
-$(eval $(call flow_stage,gemm_tile,scan,scan_swap.tcl,$(TILE)/2_floorplan.odb,$(TILE)/3_scan.odb,))
+$(eval $(call flow_stage,gemm_tile,scan,scan_swap.tcl,$(TILE)/2_floorplan.odb,$(TILE)/3_scan.odb,scan))
 $(eval $(call flow_stage,gemm_tile,pins,pins_tile.tcl,$(TILE)/3_scan.odb,$(TILE)/4_pins.odb,floorplan|pins))
 $(eval $(call flow_stage,gemm_tile,pdn,pdn_tile.tcl,$(TILE)/4_pins.odb,$(TILE)/5_pdn.odb,pdn))
 $(eval $(call flow_stage,gemm_tile,global_place,global_place.tcl,$(TILE)/5_pdn.odb,$(TILE)/6_global_place.odb,routing|place))
@@ -124,7 +124,7 @@ $(eval $(call flow_stage,gemm_tile,final,final.tcl,$(TILE)/$(TILE_FINAL_FROM).od
 # Top stages
 # The top floorplans from the tile's views, so a new tile view reruns it.
 $(eval $(call flow_stage,gemm_top,floorplan,floorplan_top.tcl,$(TOP)/1_synth.v,$(TOP)/2_floorplan.odb,floorplan))
-$(eval $(call flow_stage,gemm_top,scan,scan_swap.tcl,$(TOP)/2_floorplan.odb,$(TOP)/3_scan.odb,))
+$(eval $(call flow_stage,gemm_top,scan,scan_swap.tcl,$(TOP)/2_floorplan.odb,$(TOP)/3_scan.odb,scan))
 $(eval $(call flow_stage,gemm_top,pins,pins_top.tcl,$(TOP)/3_scan.odb,$(TOP)/4_pins.odb,pins|scan))
 $(eval $(call flow_stage,gemm_top,pdn,pdn_top.tcl,$(TOP)/4_pins.odb,$(TOP)/5_pdn.odb,pdn))
 $(eval $(call flow_stage,gemm_top,global_place,global_place.tcl,$(TOP)/5_pdn.odb,$(TOP)/6_global_place.odb,routing|place))

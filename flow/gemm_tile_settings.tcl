@@ -35,6 +35,7 @@ set routing(clock)  M4-M6
 set routing(top)    M6
 
 # Scan
+set scan(keep_plain) {}
 set scan(chains)     2
 set scan(max_length) 2500
 set scan(enable_fanout) 24

@@ -49,8 +49,10 @@ set routing(clock)  M4-M7
 set routing(top)    M7
 
 # Scan
-# Chains 0 to 31 run through the tiles in the RTL. The top stitches its own
-# flops into chains 32 to 35.
+# Chains 0 to 31 run through the tiles in the RTL, with a plain flop at each
+# end in u_scan_edge that the swap must leave alone. The top stitches its
+# own flops into chains 32 to 37.
+set scan(keep_plain)   {u_scan_edge/*}
 set scan(chains)       6
 set scan(first_port)   32
 set scan(block_chains) 32

@@ -10,7 +10,7 @@ module drain_collector #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         raw_rst_n,
+  input  logic         pin_rst_n,
   input  logic         scan_en,
 
   // chain bottoms
@@ -196,10 +196,10 @@ module drain_collector #(
   end
 
   // drain register
-  // The valid flop also takes the raw pin, so no beat is offered in any
-  // cycle of a reset, ahead of the reset pipeline.
+  // The valid flop also takes the reset pin flop, so it falls a cycle ahead
+  // of the collector's own reset copy.
   always_ff @(posedge clk) begin
-    if (!rst_n || !raw_rst_n) begin
+    if (!rst_n || !pin_rst_n) begin
       drain_valid <= 1'b0;
     end else begin
       drain_valid <= buffer_nonempty | (drain_valid & ~drain_ready);

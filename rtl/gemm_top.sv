@@ -28,7 +28,7 @@ module gemm_top #(
 
   // scan
   input  logic         scan_en,
-  // The top's own chains 32 to 35 are stitched after placement.
+  // The top's own chains 32 to 37 are stitched after placement.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [37:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -56,8 +56,16 @@ module gemm_top #(
 
   // resets
   logic         pin_rst_n;
-  logic         top_rst_n;
+  logic         port_rst_n;
+  logic [1:0]   lane_rst_n;
+  logic         check_rst_n;
+  logic         drain_rst_n;
+  logic         status_rst_n;
   logic [3:0]   tile_rst_n;
+
+  // tile scan chains behind the edge registers
+  logic [31:0]  tile_scan_in;
+  logic [31:0]  tile_scan_out;
 
   // port and router
   logic         head_valid;
@@ -135,17 +143,21 @@ module gemm_top #(
 
   // reset
   reset_pipeline u_reset_pipeline (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .pin_rst_n (pin_rst_n),
-    .top_rst_n (top_rst_n)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .pin_rst_n    (pin_rst_n),
+    .port_rst_n   (port_rst_n),
+    .lane_rst_n   (lane_rst_n),
+    .check_rst_n  (check_rst_n),
+    .drain_rst_n  (drain_rst_n),
+    .status_rst_n (status_rst_n)
   );
 
   // operand stream
   operand_port u_operand_port (
     .clk        (clk),
-    .rst_n      (top_rst_n),
-    .raw_rst_n  (rst_n),
+    .rst_n      (port_rst_n),
+    .pin_rst_n  (pin_rst_n),
     .scan_en    (scan_en),
     .op_valid   (op_valid),
     .op_ready   (op_ready),
@@ -162,7 +174,7 @@ module gemm_top #(
 
   operand_router u_operand_router (
     .clk            (clk),
-    .rst_n          (top_rst_n),
+    .rst_n          (port_rst_n),
     .scan_en        (scan_en),
     .head_valid     (head_valid),
     .head_kind      (head_kind),
@@ -225,7 +237,7 @@ module gemm_top #(
   for (genvar l = 0; l < 2; l++) begin : g_lane
     checksum_lane u_checksum_lane (
       .clk           (clk),
-      .rst_n         (top_rst_n),
+      .rst_n         (lane_rst_n[l]),
       .scan_en       (scan_en),
       .beat_valid    (beat_valid),
       .beat_checksum (checksum),
@@ -262,7 +274,7 @@ module gemm_top #(
   // check
   tolerance_comparator u_tolerance_comparator (
     .clk          (clk),
-    .rst_n        (top_rst_n),
+    .rst_n        (check_rst_n),
     .scan_en      (scan_en),
     .start        (sums_ready & (&lane_idle)),
     .actual       (actual),
@@ -277,7 +289,7 @@ module gemm_top #(
     .DRAIN_CREDITS (DRAIN_CREDITS)
   ) u_recompute_sequencer (
     .clk            (clk),
-    .rst_n          (top_rst_n),
+    .rst_n          (check_rst_n),
     .batch_end      (batch_end),
     .drain_request  (drain_request),
     .clear_request  (clear_request),
@@ -336,8 +348,8 @@ module gemm_top #(
     .chain_out_tag   (chain_tag[1][0]),
     .chain_out_data  (chain_data[1][0]),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[1:0]),
-    .scan_out        (scan_out[1:0])
+    .scan_in         (tile_scan_in[1:0]),
+    .scan_out        (tile_scan_out[1:0])
   );
 
   gemm_tile u_tile_0_1 (
@@ -361,8 +373,8 @@ module gemm_top #(
     .chain_out_tag   (chain_tag[1][1]),
     .chain_out_data  (chain_data[1][1]),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[3:2]),
-    .scan_out        (scan_out[3:2])
+    .scan_in         (tile_scan_in[3:2]),
+    .scan_out        (tile_scan_out[3:2])
   );
 
   gemm_tile u_tile_0_2 (
@@ -386,8 +398,8 @@ module gemm_top #(
     .chain_out_tag   (chain_tag[1][2]),
     .chain_out_data  (chain_data[1][2]),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[5:4]),
-    .scan_out        (scan_out[5:4])
+    .scan_in         (tile_scan_in[5:4]),
+    .scan_out        (tile_scan_out[5:4])
   );
 
   gemm_tile u_tile_0_3 (
@@ -411,8 +423,8 @@ module gemm_top #(
     .chain_out_tag   (chain_tag[1][3]),
     .chain_out_data  (chain_data[1][3]),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[7:6]),
-    .scan_out        (scan_out[7:6])
+    .scan_in         (tile_scan_in[7:6]),
+    .scan_out        (tile_scan_out[7:6])
   );
 
   // tile row 1
@@ -437,8 +449,8 @@ module gemm_top #(
     .chain_out_tag   (chain_tag[2][0]),
     .chain_out_data  (chain_data[2][0]),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[9:8]),
-    .scan_out        (scan_out[9:8])
+    .scan_in         (tile_scan_in[9:8]),
+    .scan_out        (tile_scan_out[9:8])
   );
 
   gemm_tile u_tile_1_1 (
@@ -462,8 +474,8 @@ module gemm_top #(
     .chain_out_tag   (chain_tag[2][1]),
     .chain_out_data  (chain_data[2][1]),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[11:10]),
-    .scan_out        (scan_out[11:10])
+    .scan_in         (tile_scan_in[11:10]),
+    .scan_out        (tile_scan_out[11:10])
   );
 
   gemm_tile u_tile_1_2 (
@@ -487,8 +499,8 @@ module gemm_top #(
     .chain_out_tag   (chain_tag[2][2]),
     .chain_out_data  (chain_data[2][2]),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[13:12]),
-    .scan_out        (scan_out[13:12])
+    .scan_in         (tile_scan_in[13:12]),
+    .scan_out        (tile_scan_out[13:12])
   );
 
   gemm_tile u_tile_1_3 (
@@ -512,8 +524,8 @@ module gemm_top #(
     .chain_out_tag   (chain_tag[2][3]),
     .chain_out_data  (chain_data[2][3]),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[15:14]),
-    .scan_out        (scan_out[15:14])
+    .scan_in         (tile_scan_in[15:14]),
+    .scan_out        (tile_scan_out[15:14])
   );
 
   // tile row 2
@@ -538,8 +550,8 @@ module gemm_top #(
     .chain_out_tag   (chain_tag[3][0]),
     .chain_out_data  (chain_data[3][0]),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[17:16]),
-    .scan_out        (scan_out[17:16])
+    .scan_in         (tile_scan_in[17:16]),
+    .scan_out        (tile_scan_out[17:16])
   );
 
   gemm_tile u_tile_2_1 (
@@ -563,8 +575,8 @@ module gemm_top #(
     .chain_out_tag   (chain_tag[3][1]),
     .chain_out_data  (chain_data[3][1]),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[19:18]),
-    .scan_out        (scan_out[19:18])
+    .scan_in         (tile_scan_in[19:18]),
+    .scan_out        (tile_scan_out[19:18])
   );
 
   gemm_tile u_tile_2_2 (
@@ -588,8 +600,8 @@ module gemm_top #(
     .chain_out_tag   (chain_tag[3][2]),
     .chain_out_data  (chain_data[3][2]),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[21:20]),
-    .scan_out        (scan_out[21:20])
+    .scan_in         (tile_scan_in[21:20]),
+    .scan_out        (tile_scan_out[21:20])
   );
 
   gemm_tile u_tile_2_3 (
@@ -613,8 +625,8 @@ module gemm_top #(
     .chain_out_tag   (chain_tag[3][3]),
     .chain_out_data  (chain_data[3][3]),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[23:22]),
-    .scan_out        (scan_out[23:22])
+    .scan_in         (tile_scan_in[23:22]),
+    .scan_out        (tile_scan_out[23:22])
   );
 
   // tile row 3
@@ -639,8 +651,8 @@ module gemm_top #(
     .chain_out_tag   (chain_tag[4][0]),
     .chain_out_data  (chain_data[4][0]),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[25:24]),
-    .scan_out        (scan_out[25:24])
+    .scan_in         (tile_scan_in[25:24]),
+    .scan_out        (tile_scan_out[25:24])
   );
 
   gemm_tile u_tile_3_1 (
@@ -664,8 +676,8 @@ module gemm_top #(
     .chain_out_tag   (chain_tag[4][1]),
     .chain_out_data  (chain_data[4][1]),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[27:26]),
-    .scan_out        (scan_out[27:26])
+    .scan_in         (tile_scan_in[27:26]),
+    .scan_out        (tile_scan_out[27:26])
   );
 
   gemm_tile u_tile_3_2 (
@@ -689,8 +701,8 @@ module gemm_top #(
     .chain_out_tag   (chain_tag[4][2]),
     .chain_out_data  (chain_data[4][2]),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[29:28]),
-    .scan_out        (scan_out[29:28])
+    .scan_in         (tile_scan_in[29:28]),
+    .scan_out        (tile_scan_out[29:28])
   );
 
   gemm_tile u_tile_3_3 (
@@ -714,8 +726,19 @@ module gemm_top #(
     .chain_out_tag   (chain_tag[4][3]),
     .chain_out_data  (chain_data[4][3]),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[31:30]),
-    .scan_out        (scan_out[31:30])
+    .scan_in         (tile_scan_in[31:30]),
+    .scan_out        (tile_scan_out[31:30])
+  );
+
+  // scan edge registers
+  scan_edge #(
+    .CHAINS (32)
+  ) u_scan_edge (
+    .clk           (clk),
+    .scan_in       (scan_in[31:0]),
+    .tile_scan_in  (tile_scan_in),
+    .tile_scan_out (tile_scan_out),
+    .scan_out      (scan_out[31:0])
   );
 
   assign scan_out[37:32] = 6'd0;
@@ -727,8 +750,8 @@ module gemm_top #(
     .RETURN_STAGES  (DRAIN_RETURN_STAGES)
   ) u_drain_collector (
     .clk           (clk),
-    .rst_n         (top_rst_n),
-    .raw_rst_n     (rst_n),
+    .rst_n         (drain_rst_n),
+    .pin_rst_n     (pin_rst_n),
     .scan_en       (scan_en),
     .bottom_valid  (bottom_valid),
     .bottom_kind   (bottom_kind),
@@ -747,8 +770,8 @@ module gemm_top #(
     .RETURN_STAGES    (STATUS_RETURN_STAGES)
   ) u_status_port (
     .clk           (clk),
-    .rst_n         (top_rst_n),
-    .raw_rst_n     (rst_n),
+    .rst_n         (status_rst_n),
+    .pin_rst_n     (pin_rst_n),
     .scan_en       (scan_en),
     .word_valid    (word_valid),
     .word          (word),

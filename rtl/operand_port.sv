@@ -7,7 +7,7 @@
 module operand_port (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         raw_rst_n,
+  input  logic         pin_rst_n,
   input  logic         scan_en,
 
   input  logic         op_valid,
@@ -85,10 +85,10 @@ module operand_port (
   assign head_data = skid_valid ? skid_data : pin_data;
 
   // ready
-  // The reset pin joins the gate as well, so op_ready falls one cycle after
-  // rst_n instead of waiting for the reset pipeline.
+  // The reset pin flop joins the gate as well, so op_ready falls a cycle
+  // ahead of the port's own reset copy.
   assign last_at_pins = op_valid & op_ready & op_last & (op_kind == 2'd0);
-  assign ready_next = raw_rst_n & rst_n & open_next & ~skid_valid_next & ~last_at_pins;
+  assign ready_next = pin_rst_n & rst_n & open_next & ~skid_valid_next & ~last_at_pins;
 
   always_ff @(posedge clk) begin
     op_ready <= ready_next;

@@ -5,7 +5,7 @@ module status_port #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        raw_rst_n,
+  input  logic        pin_rst_n,
   input  logic        scan_en,
 
   input  logic        word_valid,
@@ -68,10 +68,10 @@ module status_port #(
   // status register
   // The sequencer holds one credit, so a word only arrives at an empty
   // register and status_ready only has to clear the valid flop.
-  // The valid flop also takes the raw pin, so no word is offered in any
-  // cycle of a reset, ahead of the reset pipeline.
+  // The valid flop also takes the reset pin flop, so it falls a cycle ahead
+  // of the port's own reset copy.
   always_ff @(posedge clk) begin
-    if (!rst_n || !raw_rst_n) begin
+    if (!rst_n || !pin_rst_n) begin
       status_valid <= 1'b0;
     end else begin
       status_valid <= arrive | (status_valid & ~status_ready);

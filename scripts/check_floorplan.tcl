@@ -194,7 +194,17 @@ foreach net [$block getNets] {
 # Scan chains
 # Each chain is traced from its scan input port through buffers and
 # inverters to a scan flop's SI, on from that flop's QN, and so on to its
-# scan output port. A hardened block's chain counts as one hop.
+# scan output port. A hardened block's chain counts as one hop, and a flop
+# that scan(keep_plain) names is a stage through its D pin.
+proc kept_plain {inst} {
+    foreach pattern $::scan(keep_plain) {
+        if {[string match $pattern [$inst getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc scan_sinks {net} {
     set sinks {}
     set queue [list $net]
@@ -219,6 +229,10 @@ proc scan_sinks {net} {
                 }
             } elseif {[string match SDFH* [$master getName]]} {
                 if {$pin eq "SI"} {
+                    lappend sinks [list flop $inst]
+                }
+            } elseif {[string match DFFHQN* [$master getName]] && [kept_plain $inst]} {
+                if {$pin eq "D"} {
                     lappend sinks [list flop $inst]
                 }
             } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
@@ -298,9 +312,15 @@ if {$block_chains != $expected_block_chains} {
     fail "$block_chains chains through blocks, expected $expected_block_chains"
 }
 set flops 0
+set plain 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[regexp {^(DFF|DHL|DLL|SDFL)} $master]} {
+    if {[string match DFFHQN* $master] && [kept_plain $inst]} {
+        incr plain
+        if {![dict exists $on_chain [$inst getName]]} {
+            fail "[$inst getName] is kept plain but on no chain"
+        }
+    } elseif {[regexp {^(DFF|DHL|DLL|SDFL)} $master]} {
         fail "[$inst getName] is a $master, not a scan flop"
     } elseif {[string match SDFH* $master]} {
         incr flops
@@ -309,7 +329,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "$flops scan flops, [dict size $on_chain] on chains"
+puts "$flops scan flops and $plain plain flops, [dict size $on_chain] on chains"
 
 if {[llength $failures]} {
     puts "check_floorplan: [llength $failures] failures in $::env(CHECK_DB)"
