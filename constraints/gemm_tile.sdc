@@ -32,6 +32,9 @@ if {$sdc_mode ni {func shift flow}} {
 # The 353 ps inside covers clock to Q (about 80 ps at SS) or setup (about
 # 50 ps) and the wire to a flop placed near its pin, with room to spare.
 # In shift the top gives every port 4 ns, and the tile follows it.
+# An input changes no sooner than 20 ps after the mean clock arrival, since
+# every register that drives it sits on a tree balanced to that mean and has
+# a clock to output of its own. Flat timing checks this at the top.
 if {$sdc_mode eq "shift"} {
     set period 10000
     set outside 4000
@@ -39,6 +42,7 @@ if {$sdc_mode eq "shift"} {
     set period 1176
     set outside 823
 }
+set earliest 20
 
 # Clock clk
 create_clock -name clk -period $period [get_ports clk]
@@ -81,17 +85,17 @@ set clock [at_mean_arrival clk]
 # Operands
 set operands [get_ports {row_data[*] col_data[*]}]
 set_input_delay {*}$clock -max $outside $operands
-set_input_delay {*}$clock -min 0 $operands
+set_input_delay {*}$clock -min $earliest $operands
 
 # Control and reset
 set control [get_ports {ctl_* rst_n}]
 set_input_delay {*}$clock -max $outside $control
-set_input_delay {*}$clock -min 0 $control
+set_input_delay {*}$clock -min $earliest $control
 
 # Column chain
 set chain_in [get_ports {chain_in_*}]
 set_input_delay {*}$clock -max $outside $chain_in
-set_input_delay {*}$clock -min 0 $chain_in
+set_input_delay {*}$clock -min $earliest $chain_in
 set chain_out [get_ports {chain_out_*}]
 set_output_delay {*}$clock -max $outside $chain_out
 set_output_delay {*}$clock -min 0 $chain_out
@@ -99,7 +103,7 @@ set_output_delay {*}$clock -min 0 $chain_out
 # Scan
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$clock -max $outside $scan_inputs
-set_input_delay {*}$clock -min 0 $scan_inputs
+set_input_delay {*}$clock -min $earliest $scan_inputs
 set scan_outputs [get_ports {scan_out[*]}]
 set_output_delay {*}$clock -max $outside $scan_outputs
 set_output_delay {*}$clock -min 0 $scan_outputs

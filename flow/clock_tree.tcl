@@ -133,6 +133,93 @@ proc build_tile_tree {tile_iterms root_net} {
     return $root_name
 }
 
+# Leaf drivers and their register clock pins, by driver instance
+proc clock_leaves {} {
+    set leaves {}
+    foreach pin [register_clock_pins] {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] != 1} continue
+        dict lappend leaves [sta::sta_to_db_inst [$driver instance]] $pin
+    }
+    return $leaves
+}
+
+proc percentile {values share} {
+    set values [lsort -real $values]
+    set index [expr {min([llength $values] - 1, int($share * [llength $values]))}]
+    return [lindex $values $index]
+}
+
+# Balancing of the leaves
+# The builder balances gated against free branches coarsely: at the top the
+# registers spread from 538 to 670 ps at SS, and hold repair paid for it with
+# buffers. Each leaf whose registers arrive early gets a buffer ahead of its
+# driver, one a round, until its mean arrival is within half a step of the
+# target, a high percentile of all the registers' arrivals. A leaf driver
+# whose registers see more slew than cts(leaf_slew) is made stronger first.
+proc balance_clock_leaves {} {
+    global cts
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+
+    # Slew at the leaves
+    set stronger [dict create BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L]
+    set resized 0
+    dict for {inst pins} [clock_leaves] {
+        set slew 0
+        foreach pin $pins {
+            set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
+        }
+        if {$slew <= $cts(leaf_slew)} continue
+        set master [[$inst getMaster] getName]
+        if {![dict exists $stronger $master]} continue
+        $inst swapMaster [$db findMaster [dict get $stronger $master]]
+        incr resized
+    }
+    estimate_parasitics -placement
+    utl::info FLW 70 "$resized leaf drivers made stronger for slew"
+
+    set arrivals {}
+    foreach pin [register_clock_pins] {
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    set target [percentile $arrivals $cts(balance_share)]
+    set window [expr {$cts(balance_step) / 2.0}]
+    set added 0
+    for {set round 1} {$round <= $cts(balance_rounds)} {incr round} {
+        # Every leaf is judged before any is changed, since timing on a half-
+        # edited tree reads the new nets without parasitics.
+        set early {}
+        dict for {inst pins} [clock_leaves] {
+            set sum 0.0
+            foreach pin $pins {
+                set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+            }
+            if {$sum / [llength $pins] < $target - $window} {
+                lappend early $inst
+            }
+        }
+        foreach inst $early {
+            set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+            set iterm [$inst findITerm $input]
+            set parent [$iterm getNet]
+            incr added
+            set net [odb::dbNet_create $block clk_balance_net_$added]
+            $net setSigType CLOCK
+            $iterm disconnect
+            $iterm connect $net
+            lassign [$inst getLocation] x y
+            add_clock_buffer clk_balance_$added $cts(balance_buffer) $parent $net $x $y
+        }
+        estimate_parasitics -placement
+        lassign [arrival_figures [register_clock_pins]] mean least most
+        utl::info FLW 71 [format "balance round %d: %d leaves delayed, registers %.1f ps (%.1f to %.1f), target %.1f ps" \
+            $round [llength $early] $mean $least $most $target]
+        if {![llength $early]} break
+    }
+    utl::info FLW 72 "$added balance buffers"
+}
+
 # The tree with the tiles on a tree of their own
 proc build_split_clock_tree {} {
     global cts
@@ -178,11 +265,14 @@ proc build_split_clock_tree {} {
     set root_buffer [$block findInst $tile_root]
     lassign [$root_buffer getLocation] x y
 
-    # Delay the tiles' tree until their pins lead the registers by the
-    # tiles' insertion delay.
+    # Balance the registers' leaves, then delay the tiles' tree until their
+    # pins lead the registers by the tiles' insertion delay.
     set ::clock_tree_built 1
     read_sdc $::env(FLOW_SDC)
     estimate_parasitics -placement
+    if {[info exists cts(balance_share)]} {
+        balance_clock_leaves
+    }
     set registers [register_clock_pins]
     set tiles [tile_clock_pins $tile_iterms]
     set step 0

@@ -20,6 +20,12 @@ if {[info exists cts(tile_tree)] && $cts(tile_tree)} {
 estimate_parasitics -placement
 detailed_placement
 
+if {[info exists cts(restitch)] && $cts(restitch)} {
+    source [file join [file dirname [info script]] scan_restitch.tcl]
+    set folder [file dirname $::env(FLOW_OUT)]
+    restitch_by_leaf [file join $folder scan_chains.txt] [file join $folder scan_chains_cts.txt]
+}
+
 # Port budgets follow the tree: the SDC is read again with the tree built,
 # so that input and output delays count from the registers' mean arrival.
 set ::clock_tree_built 1

@@ -2,7 +2,7 @@
 
 # Floorplan
 set floorplan(utilization)  0.58    ;# cells and taps over the core, routed
-set floorplan(growth)       0.04    ;# scan netlist to routing: 4.4% in tile-route-01 (4,162.7 um2 from 3,986.6)
+set floorplan(growth)       0.02    ;# scan netlist to routing, with chains ordered by clock leaf
 set floorplan(core_margin)  1.08    ;# die edge to core, four rows
 set floorplan(tap_distance) 25
 set floorplan(lanes)        4
@@ -54,8 +54,8 @@ set cts(root_buffer)      BUFx12_ASAP7_75t_L
 set cts(wire_layer)       M5
 set cts(cluster_size)     20
 set cts(cluster_diameter) 40
-set cts(hold_margin)      20    ;# ps beyond the SDC's hold uncertainty; flat timing
-                                ;# read hold inside the tiles 13 ps below the tile alone
+set cts(restitch)         1     ;# scan chains ordered by clock leaf after the tree
+set cts(hold_margin)      10    ;# ps beyond the SDC's hold uncertainty
 
 # Routing effort
 set route(adjustment)    {M2-M3 0.3 M4-M6 0.15}

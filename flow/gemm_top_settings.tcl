@@ -23,8 +23,8 @@ set pins(south_layer) M5
 set pins(length)      0.24
 set pins(east_pitch)  0.48    ;# drain and status, from the south end up
 set pins(north)       {scan_in* scan_out*}
-set pins(south)       {scan_in* scan_out* rst_n}
-set pins(west)        {op_* clk scan_en}
+set pins(south)       {scan_in* scan_out*}
+set pins(west)        {op_* clk rst_n scan_en}
 set pins(east)        {drain_* status_*}
 
 # Power grid
@@ -66,6 +66,7 @@ set place(density) 0.5
 # Repair
 set repair(setup_margin) 10
 set repair(design_margin) 15    ;# slew and capacitance: % of the limits kept in hand, since routed slews read higher than placed ones
+set repair(max_wire_length) 100  ;# um, since routed nets detour round the tiles
 
 # Clock tree
 set cts(buffers)          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
@@ -73,6 +74,7 @@ set cts(root_buffer)      BUFx12_ASAP7_75t_L
 set cts(wire_layer)       M5
 set cts(cluster_size)     20
 set cts(cluster_diameter) 40
+set cts(restitch)         1     ;# scan chains ordered by clock leaf after the tree
 set cts(hold_margin)      10    ;# ps beyond the SDC's hold uncertainty
 # The tiles get a tree of their own (flow/clock_tree.tcl), whose pins lead
 # the top's registers by the tiles' insertion delay: 173 to 208 ps at SS in
@@ -86,6 +88,13 @@ set cts(tile_steps)       24    ;# at most
 set cts(tile_buffer)      BUFx12_ASAP7_75t_L
 set cts(tile_leaf_buffer) BUFx4_ASAP7_75t_L
 set cts(tile_wire_length) 150   ;# um, longer clock wires get repeaters
+# Leaves whose registers arrive early are delayed to a high percentile of
+# the arrivals, and weak leaves are made stronger (flow/clock_tree.tcl).
+set cts(balance_share)    0.95
+set cts(balance_step)     16    ;# ps, about one balance buffer at SS
+set cts(balance_rounds)   8
+set cts(balance_buffer)   BUFx4_ASAP7_75t_L
+set cts(leaf_slew)        45    ;# ps at SS, so that the routed TT slew stays under 60
 
 # Routing effort
 set route(adjustment)    {M2-M3 0.3 M4-M7 0.15}

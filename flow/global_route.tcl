@@ -16,7 +16,11 @@ report_stage global_route_first
 
 # Repair on the routed estimate, then route the changes again
 global_route -start_incremental
-repair_design -slew_margin $repair(design_margin) -cap_margin $repair(design_margin)
+set wire_limit {}
+if {[info exists repair(max_wire_length)]} {
+    set wire_limit [list -max_wire_length $repair(max_wire_length)]
+}
+repair_design -slew_margin $repair(design_margin) -cap_margin $repair(design_margin) {*}$wire_limit
 repair_timing -setup -setup_margin $repair(setup_margin) -repair_tns 100
 repair_timing -hold -hold_margin $cts(hold_margin)
 detailed_placement

@@ -72,7 +72,7 @@ set west {}
 for {set byte 15} {$byte >= 0} {incr byte -1} {
     if {$byte == 7} {
         lappend west op_valid op_ready {*}[bits op_kind 0 1] op_last \
-            {*}[bits op_data 256 271] clk scan_en
+            {*}[bits op_data 256 271] clk rst_n scan_en
     }
     lappend west {*}[bits op_data [expr {8 * $byte}] [expr {8 * $byte + 7}]] \
         {*}[bits op_data [expr {128 + 8 * $byte}] [expr {128 + 8 * $byte + 7}]]
@@ -117,12 +117,6 @@ foreach pair $own {
     put_pin [lindex $pair 1] south [expr {$x + 0.5}]
     incr index
 }
-
-# Reset
-# rst_n feeds the pin flop of the reset pipeline in the west strip and, at
-# once, the drain and status valid registers at the east end of the south
-# strip, so it enters midway along the south edge.
-put_pin rst_n south [expr {([um [$core xMin]] + [um [$core xMax]]) / 2}]
 
 # Every port must have been named above.
 set missing {}

@@ -8,8 +8,15 @@ estimate_parasitics -placement
 
 # Every port that switches gets a buffer of its own next to the pin.
 buffer_ports -inputs -outputs
+# At the top, nets across the array detour round the tiles once routed,
+# and a 212 um net read 533 ps of slew where placement saw less than 320,
+# so wire length is limited there.
+set wire_limit {}
+if {[info exists repair(max_wire_length)]} {
+    set wire_limit [list -max_wire_length $repair(max_wire_length)]
+}
 repair_design -verbose -slew_margin $repair(design_margin) \
-    -cap_margin $repair(design_margin)
+    -cap_margin $repair(design_margin) {*}$wire_limit
 
 estimate_parasitics -placement
 report_stage electrical

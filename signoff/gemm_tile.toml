@@ -18,17 +18,19 @@ sdc = ["constraints/gemm_tile.sdc"]
 
 # Port budgets
 # Every pin is registered on both sides, and the tile takes 30% of the
-# period on its side (plan, Budgets). The rest is the channel's.
+# period on its side (plan, Budgets). The rest is the channel's. An input
+# changes no sooner than 20 ps after the mean clock arrival, since the top's
+# registers sit on a tree balanced to the tiles' mean.
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.823]
+input_ns = [0.02, 0.823]
 output_ns = [0.0, 0.823]
 
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 4.0]
+input_ns = [0.02, 4.0]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
