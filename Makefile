@@ -14,6 +14,7 @@ include formal/model.mk
 include checks/checks.mk
 include scripts/targets.mk
 
+include scripts/ir_maps.mk
 # Reference model
 model-test:
 	$(PYTHON) -m unittest discover -s model -p 'test_*.py'
