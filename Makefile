@@ -12,6 +12,7 @@ all: ci
 include flow/flow.mk
 include formal/model.mk
 include checks/checks.mk
+include checks/gatesim.mk
 include scripts/targets.mk
 
 include scripts/ir_maps.mk
