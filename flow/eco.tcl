@@ -1,6 +1,4 @@
-# ECO on the routed database: timing repair on extracted parasitics, then
-# only the nets whose pins changed or moved are routed again. With nothing
-# to repair the database passes through unchanged.
+# Timing ECO on the routed database
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -8,93 +6,130 @@ set ::clock_tree_built 1
 open_stage
 set_routing_layers -signal $routing(signal) -clock $routing(clock)
 set block [ord::get_db_block]
+set out [file rootname $::env(FLOW_OUT)]
+set scripts [file dirname [info script]]
 
-# Parasitics of the routed input
-set spef [file rootname $::env(FLOW_OUT)]_input.spef
-set ::env(FLOW_SPEF_OUT) $spef
-exec openroad -exit -no_init -threads [ord::thread_count] \
-    [file join [file dirname [info script]] extract.tcl] \
-    > [file rootname $::env(FLOW_OUT)]_extract.log 2>@1
-foreach corner {slow fast} {
-    read_spef -corner $corner $spef
+# Extraction runs in a session of its own, because extract_parasitics drops
+# the router's patches from the wires that this session goes on to edit.
+proc extract {database spef} {
+    set ::env(FLOW_IN) $database
+    set ::env(FLOW_SPEF_OUT) $spef
+    exec openroad -exit -no_init -threads [ord::thread_count] \
+        [file join $::scripts extract.tcl] > [file rootname $spef]_extract.log 2>@1
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
 }
+
+proc report_electrical {name} {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators \
+        > [file join $::reports ${name}_electrical.rpt]
+    return [sta::max_slew_violation_count]
+}
+
+proc read_log {file} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+
+# Timing of the routed input, without fill
+extract $::env(FLOW_IN) ${out}_input.spef
+remove_fillers
 report_stage eco_before
+set slew [report_electrical eco_before]
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
-if {$setup >= 0 && $hold >= $eco(hold_target)} {
-    puts "eco: nothing to repair (setup $setup ps, hold $hold ps)"
+puts [format "eco: before, setup %.1f ps, hold %.1f ps, %d slew violations" $setup $hold $slew]
+if {$setup >= 0 && $hold >= $eco(hold_target) && $slew == 0} {
+    puts "eco: nothing to repair"
+    filler_placement $::env(FILL_CELLS)
     save_stage
-    return
+    exit
 }
 
-# Instances before the edit: master and place
-proc snapshot {block} {
-    set found {}
+# Instances and connections before the edit
+proc instance_states {block} {
+    set states {}
     foreach inst [$block getInsts] {
-        dict set found [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        dict set states [$inst getName] \
+            [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     }
-    return $found
+    return $states
 }
 
-# Repair on the extracted parasitics. The incremental global route starts
-# only afterwards, because it switches repair to global-route estimates.
-remove_fillers
-set before [snapshot $block]
-repair_timing -setup -setup_margin $repair(setup_margin) -repair_tns 100
+proc net_connections {block} {
+    set connections {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set names {}
+        foreach term [$net getITerms] {
+            lappend names [[$term getInst] getName]/[[$term getMTerm] getName]
+        }
+        foreach term [$net getBTerms] {
+            lappend names [$term getName]
+        }
+        dict set connections [$net getName] [lsort $names]
+    }
+    return $connections
+}
+
+set instances_before [instance_states $block]
+set connections_before [net_connections $block]
+
+# Repair on the extracted parasitics
+# The resizer estimates the nets that it changes from placement, and every
+# other net keeps its extraction. The incremental global route starts only
+# afterwards, because it would switch the resizer to global-route estimates.
+est::set_parasitics_src placement
+repair_design -slew_margin $repair(design_margin) -cap_margin $repair(design_margin)
+repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100
 repair_timing -hold -hold_margin $eco(hold_target)
 global_route -start_incremental
-detailed_placement
-set after [snapshot $block]
 
-# Instances that are new, resized or moved
-set changed {}
-dict for {name state} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
-    lappend changed [$block findInst $name]
-}
-
-# Their neighbours within eco(halo)
-# The router stopped with DRT-1231 on a pin next to a new hold buffer whose
-# own net kept its wires, so the nets of neighbouring cells are routed
-# again too.
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set halo [expr {round($eco(halo) * $dbu)}]
-set bin [expr {5 * $dbu}]
-set bins {}
+# Legalize new and resized cells only
+set locked {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    dict lappend bins "[expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]" $inst
+    set name [$inst getName]
+    if {![dict exists $instances_before $name]} continue
+    if {[lindex [dict get $instances_before $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
 }
-set touched {}
-foreach inst $changed {
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $halo}]
-    set y0 [expr {[$box yMin] - $halo}]
-    set x1 [expr {[$box xMax] + $halo}]
-    set y1 [expr {[$box yMax] + $halo}]
-    for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
-        for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
-            if {![dict exists $bins "$bx $by"]} continue
-            foreach other [dict get $bins "$bx $by"] {
-                set near [$other getBBox]
-                if {[$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1} continue
-                dict set touched [$other getName] $other
-            }
-        }
-    }
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
 }
 
-# Every net on those instances loses its wires. Its pins are connected
-# again so that the incremental route takes it up.
+# Nets to route again: those on a new, resized or moved cell, and those
+# whose pins changed (new nets, swapped pins, removed buffers)
+set instances_after [instance_states $block]
+set changed 0
 set nets {}
-dict for {name inst} $touched {
-    foreach term [$inst getITerms] {
+dict for {name state} $instances_after {
+    if {[dict exists $instances_before $name] && [dict get $instances_before $name] eq $state} continue
+    incr changed
+    foreach term [[$block findInst $name] getITerms] {
         set net [$term getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
         dict set nets [$net getName] $net
     }
 }
+set removed 0
+foreach name [dict keys $instances_before] {
+    if {![dict exists $instances_after $name]} {
+        incr removed
+    }
+}
+dict for {name connection} [net_connections $block] {
+    if {[dict exists $connections_before $name] && [dict get $connections_before $name] eq $connection} continue
+    dict set nets $name [$block findNet $name]
+}
+
+# The wires go, and each pin is connected again so that the incremental
+# global route sees the net as changed.
 dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -104,10 +139,56 @@ dict for {name net} $nets {
         $term connect $net
     }
 }
-puts "eco: [llength $changed] instances changed, [dict size $nets] nets routed again"
+puts "eco: $changed instances new or changed, $removed removed, [dict size $nets] nets to route"
 global_route -end_incremental
-detailed_route -output_drc [file join $reports eco_drc.rpt] \
-    -droute_end_iter $route(end_iteration) -verbose 1
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-save_stage
+global_connect
+
+# Detailed route in sessions of its own
+# A router pass that rips up an untouched net may find a pin of it without
+# an access point (DRT-1231) and stop. That net then loses its wires as
+# well, and the route starts again from this database.
+set placed ${out}_placed.odb
+set log ${out}_route.log
+set attempt 1
+while 1 {
+    write_db $placed
+    set ::env(FLOW_IN) $placed
+    if {![catch {exec openroad -exit -no_init -threads [ord::thread_count] \
+            [file join $scripts eco_route.tcl] > $log 2>@1}]} break
+    set pins {}
+    foreach {match pin} [regexp -all -inline \
+            {DRT-1231\] Pin (\S+) does not have access point} [read_log $log]] {
+        lappend pins $pin
+    }
+    if {$pins eq {}} {
+        utl::error FLW 70 "ECO detailed route failed, see $log"
+    }
+    if {$attempt >= $eco(route_attempts)} {
+        utl::error FLW 71 "ECO detailed route: pins without access point after $attempt attempts"
+    }
+    set more {}
+    foreach pin [lsort -unique $pins] {
+        set net [[$block findITerm $pin] getNet]
+        if {[dict exists $nets [$net getName]]} {
+            utl::error FLW 73 "ECO detailed route: $pin has no access point on a net that was routed again"
+        }
+        utl::warn FLW 72 "ECO detailed route: $pin has no access point, net [$net getName] is routed again"
+        dict set more [$net getName] $net
+    }
+    dict for {name net} $more {
+        odb::dbWire_destroy [$net getWire]
+        dict set nets $name $net
+    }
+    file rename -force $log ${out}_route_$attempt.log
+    incr attempt
+}
+file delete $placed
+regexp {eco route: (\d+) violations} [read_log $log] -> markers
+puts "eco: detailed route in $attempt attempts, $markers violations"
+
+# Timing of the result
+extract $::env(FLOW_OUT) $out.spef
+report_stage eco_after
+set slew [report_electrical eco_after]
+puts [format "eco: after, setup %.1f ps, hold %.1f ps, %d slew violations" \
+    [sta::worst_slack -max] [sta::worst_slack -min] $slew]

@@ -113,11 +113,10 @@ $(eval $(call flow_stage,gemm_tile,detail_place,detail_place.tcl,$(TILE)/8_repai
 $(eval $(call flow_stage,gemm_tile,cts,cts.tcl,$(TILE)/9_place.odb,$(TILE)/10_cts.odb,routing|route|repair|cts,flow/clock_tree.tcl flow/scan_restitch.tcl))
 $(eval $(call flow_stage,gemm_tile,global_route,global_route.tcl,$(TILE)/10_cts.odb,$(TILE)/11_global_route.odb,routing|route|repair|cts))
 $(eval $(call flow_stage,gemm_tile,detail_route,detail_route.tcl,$(TILE)/11_global_route.odb,$(TILE)/12_route.odb,routing|route))
-$(eval $(call flow_stage,gemm_tile,eco,eco.tcl,$(TILE)/12_route.odb,$(TILE)/13_eco.odb,routing|route|repair|cts|eco))
-# The tile's final stage reads the detailed route. Its hold slack there
-# (+6.9 ps at FF) meets sign-off, and the ECO stage's router stopped on a
-# pin beside a new hold buffer (DRT-1231), so make tile-eco runs on demand
-# and TILE_FINAL_FROM=13_eco takes its result.
+$(eval $(call flow_stage,gemm_tile,eco,eco.tcl,$(TILE)/12_route.odb,$(TILE)/13_eco.odb,routing|route|repair|eco,flow/extract.tcl flow/eco_route.tcl))
+# The final stage reads the detailed route unless FINAL_FROM names the ECO
+# (TILE_FINAL_FROM=13_eco, TOP_FINAL_FROM=13_eco), so make tile-eco and
+# make top-eco run on demand.
 TILE_FINAL_FROM ?= 12_route
 $(eval $(call flow_stage,gemm_tile,final,final.tcl,$(TILE)/$(TILE_FINAL_FROM).odb,$(TILE)/final.odb,))
 
@@ -134,13 +133,9 @@ $(eval $(call flow_stage,gemm_top,detail_place,detail_place.tcl,$(TOP)/8_repair.
 $(eval $(call flow_stage,gemm_top,cts,cts.tcl,$(TOP)/9_place.odb,$(TOP)/10_cts.odb,routing|route|repair|cts,flow/clock_tree.tcl flow/scan_restitch.tcl))
 $(eval $(call flow_stage,gemm_top,global_route,global_route.tcl,$(TOP)/10_cts.odb,$(TOP)/11_global_route.odb,routing|route|repair|cts))
 $(eval $(call flow_stage,gemm_top,detail_route,detail_route.tcl,$(TOP)/11_global_route.odb,$(TOP)/12_route.odb,routing|route))
-$(eval $(call flow_stage,gemm_top,eco,eco.tcl,$(TOP)/12_route.odb,$(TOP)/13_eco.odb,routing|route|repair|cts|eco))
-$(TILE)/13_eco.odb $(TOP)/13_eco.odb: flow/extract.tcl
-# An ECO round reroutes the whole top in detailed routing, about as long as
-# the first route, and the top's setup misses in this pass are structural
-# (scan ports and rst_n), so its final stage reads the detailed route and
-# make top-eco runs on demand.
-$(eval $(call flow_stage,gemm_top,final,final.tcl,$(TOP)/12_route.odb,$(TOP)/final.odb,))
+$(eval $(call flow_stage,gemm_top,eco,eco.tcl,$(TOP)/12_route.odb,$(TOP)/13_eco.odb,routing|route|repair|eco,flow/extract.tcl flow/eco_route.tcl))
+TOP_FINAL_FROM ?= 12_route
+$(eval $(call flow_stage,gemm_top,final,final.tcl,$(TOP)/$(TOP_FINAL_FROM).odb,$(TOP)/final.odb,))
 
 $(TOP)/2_floorplan.odb: $(TILE_VIEWS)/gemm_tile.lef $(TILE_VIEWS)/gemm_tile_slow.lib $(TILE_VIEWS)/gemm_tile_fast.lib
 

@@ -62,8 +62,9 @@ set route(adjustment)    {M2-M3 0.3 M4-M6 0.15}
 set route(end_iteration) 64
 
 # ECO on the routed database
-set eco(hold_target) 10    ;# ps of hold slack that the ECO aims at
-set eco(halo)        1.0   ;# um around a changed cell whose nets are routed again
+set eco(hold_target)    10    ;# ps of hold slack that the ECO aims at
+set eco(setup_margin)   0
+set eco(route_attempts) 4     ;# detailed routes, each after a pin without access (DRT-1231)
 
 # Targets
 # A routed tile must lie between 57% and 59%, the specification's 58% with

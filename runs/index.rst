@@ -98,3 +98,23 @@ Overflow and DRC apply to routed runs only.
      - 0
      - 0 router markers; DRC 0
      - 9,786.9 (top's own cells, sign-off)
+   * - eco-trial-01 (tile)
+     - with the record
+     - gemm_tile
+     - ECO on tile-route-01, hold target 25 ps (trial)
+     - +76.3
+     - 0
+     - +21.9 (FF)
+     - --
+     - 0 router markers
+     - 4,465.5 (cells and taps, flow)
+   * - eco-trial-01 (top)
+     - with the record
+     - gemm_top
+     - ECO on top-route-02, repair only (route stopped at 10% of pass 1)
+     - -66.4 before repair (flow)
+     - -297.2 before repair (flow)
+     - -47.4 before repair (FF, flow)
+     - --
+     - --
+     - --

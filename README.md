@@ -112,10 +112,13 @@ Timing is sign-off's unless the run says otherwise. Bench figures are from
   at TT.
 - The top's global routing uses no M7: the nets to the tiles run in the
   channels. Eleven slew violations remain at SS after repair.
-- The tile's ECO stage: its first try stopped on a pin beside a new hold
-  buffer (DRT-1231); the version that reroutes the cells' neighbours was
-  stopped unfinished, since the tile passes without it. The top's ECO
-  stage has not been run.
+- The ECO stages. On the routed tile, with the hold target raised to
+  25 ps for the trial, `make tile-eco` added 3,701 hold buffers, routed
+  7,331 nets again and routed once more after DRT-1231 on an untouched
+  net, with no violations left and +21.9 ps of hold at FF (run record
+  eco-trial-01). On the routed top, repair added 2,098 cells, but the
+  detailed route, which covers the whole die in every pass, was stopped at
+  10% of its first pass. No top ECO result exists yet.
 - Mutants that survive at the top and that no test at the ports can reach:
   the comparator's start waiting for the checksum lanes (the lanes always
   finish first), an inverted clock on one operand-buffer clock gate, the tag
@@ -137,7 +140,7 @@ command that judges every level; only its SIGNOFF PASS signs a level off.
 | `make ci` | the test command that `.ci/run` calls: model self-checks, cases up to date, both benches, coverage and mutant runs through `signoff`, the four-state reset run, the tile through stitching with its constraint checks, the floorplan check, and `signoff --early` at both levels |
 | `make -k signoff` | both levels from synthesis to GDS, `signoff run` at each level, and the project's own checks below (hours, outside CI) |
 | `make tile-gds`, `make top-gds` | one level to GDS, one database a stage under `build/flow/` (`tile-place`, `tile-cts`, `tile-route` and so on stop earlier) |
-| `make tile-eco` | timing repair on the routed tile's extracted parasitics and a reroute of the touched nets |
+| `make tile-eco`, `make top-eco` | setup, hold and slew repair on a routed level's extracted parasitics, and a reroute of the nets it touched (`13_eco.odb`), which the final stage reads with `TILE_FINAL_FROM=13_eco` or `TOP_FINAL_FROM=13_eco` |
 | `make tile-abstract`, `make handoff` | the tile's LEF and Liberty at SS, TT and FF for the top; GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/` |
 | `make flat-timing` | the top with every tile's netlist and SPEF in OpenSTA, func and shift at SS and FF |
 | `make targets` | the targets that `signoff` does not measure (utilization, shape, channels, pins, layers, SLVT share, register file share and slack, operand reach, clock-path slew) |
