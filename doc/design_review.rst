@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work against the requirements, by
 working concrete cases through it. A second reading of the plan added
-cases 12 to 14. Each row gives the failing case, the fix now in the
+cases 12 to 14, and a reading of the layouts ``top-route-02`` and
+``tile-route-01`` added cases 15 to 23. Each row gives the failing case, the fix now in the
 specification, and the test or run that covers it. Bench runs are named as
 in ``design.json`` (``test=NAME``), and model checks as ``make model``.
 
@@ -131,3 +132,76 @@ in ``design.json`` (``test=NAME``), and model checks as ``make model``.
      - The drain collector has a buffer for the whole read-to-port latency,
        and the sequencer reserves a place before each read.
      - ``test=backpressure``; ``test=reset`` (reset inside a drain)
+   * - 15
+     - The routed tile sits at 55.5% on an 89.10 um square where the
+       specification asks 58%, so every tile, and so the top, is larger than it
+       needs to be.
+     - moderate
+     - The tile's growth estimate follows the routed tile (2% once the chains
+       are ordered by leaf), so the core is 84.51 um. ``make targets`` holds
+       the routed tile to 57 to 59%.
+     - ``tile-route-02`` (die area goal); ``make targets-tile``
+   * - 16
+     - The top's registers spread from 538 to 670 ps at SS behind the clock
+       gates, and hold repair added about 13,600 buffers.
+     - serious
+     - A clock plan (plan, Clock plan): leaves balanced to the 95th percentile
+       of the arrivals after the tree, and scan chains reordered by clock leaf,
+       since most hold buffers sat on shift paths.
+     - ``top-cts-trial-03`` (spread and hold buffers on the placed ``top-
+       route-02`` database); ``top-route-03``
+   * - 17
+     - ``rst_n`` enters at the middle of the south edge unregistered and
+       reaches ``op_ready`` with -79.3 ps.
+     - serious
+     - ``rst_n`` goes only to a pin flop on the west edge, and each region has
+       a registered copy. ``op_ready``, ``drain_valid`` and ``status_valid``
+       are low from the third cycle of a reset.
+     - ``test=reset`` and every run's opening reset; ``make reset-x``; ``top-
+       route-03`` timing
+   * - 18
+     - The tile chains run from the top's scan pins straight through a tile, so
+       in ``func`` the ports carry a tile's clock latency (``scan_out[11]``,
+       -37.0 ps).
+     - moderate
+     - A plain register at each end of every tile chain at the top's edge, left
+       plain by the scan swap.
+     - ``make scan-shift-top`` (tile chains two flops longer); ``top-route-03``
+       timing
+   * - 19
+     - The operand port's pin registers sit earlier in the tree than the
+       registers' mean (28 ``op_data`` endpoints, -37.2 ps), and port skew
+       passes at 58.6 ps against 58.8.
+     - moderate
+     - The port registers are on balanced leaves like every other register, so
+       they sit at the mean that the budgets count from.
+     - ``top-route-03`` port skew and input timing
+   * - 20
+     - Static IR drop reads 8.56% on VDD against 2.2%, because the 1.08 um
+       strap halo cut the M5 straps over the first row beside each tile.
+     - serious
+     - A 0.5 um halo, inside the rows' cut, keeps those straps.
+     - ``top-route-03`` ir, with drop maps of both rails
+   * - 21
+     - Eleven slew misses at SS (533 ps at an output buffer) and 70.7 ps of
+       clock-pin slew at TT on six operand-port registers.
+     - moderate
+     - Repair limits top nets to 100 um, since routed nets detour round the
+       tiles, and weak clock leaves are upsized before balancing.
+     - ``top-route-03`` electrical and clocks
+   * - 22
+     - Flat timing read 26 ps worse than sign-off through the views and -6.1 ps
+       of hold inside a tile at FF.
+     - moderate
+     - The hold miss was ``scan_in[2]`` straight into a tile chain, which case
+       18 removes. Tile inputs now have a 20 ps hold budget, which the top's
+       balanced tree delivers and flat timing checks.
+     - ``make flat-timing`` on ``top-route-03``
+   * - 23
+     - The ECO stages don't work: the tile's stopped on DRT-1231 and the top's
+       had never run.
+     - moderate
+     - ``make tile-eco`` and ``make top-eco`` repair on extracted parasitics
+       and reroute only the nets they touched, again after a pin without
+       access.
+     - ECO runs in ``runs/``

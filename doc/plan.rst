@@ -464,13 +464,61 @@ flow itself times one SDC at 1.176 ns with ``scan_en`` free, because with it
 held the scan-in hold checks drop out and the gated branches go untimed, so
 the shift paths would get no hold repair.
 
-At the top the tiles take the clock from a tree of their own: an H-tree in
-the channels (a buffer at the middle of the array, one for each half, one
-for each 2 x 2 group of tiles and one beside each tile's clock pin), fed
-from the same net as the top's own tree and delayed until the tile pins
-lead the top's registers by the tiles' insertion delay, 173 to 208 ps at
-SS in the tile's view (``flow/clock_tree.tcl``). The tree builder makes
-the top registers' and clock gates' tree alone.
+Clock plan
+----------
+
+The clock enters on the west edge at the middle of the die. At the top it
+feeds three kinds of sink: about 10,600 flops of the top's own, about 115
+clock gates with the registers behind them, and the 16 tiles' clock pins.
+Each kind gets its own treatment, because the tree builder balances them
+poorly against each other. With the tiles on its tree it clocked the top's
+gated registers 500 to 860 ps down the tree against 507 ps at a tile pin
+(``top-route-01``), and with the tiles on a tree of their own it still
+spread the top's registers from 538 to 670 ps at SS (``top-route-02``).
+
+==========================  ==================================================
+Part                        Plan
+==========================  ==================================================
+root                        the ``clk`` pin, west edge, middle
+top registers and gates     the tree builder, BUFx4 to BUFx12 (LVT), clusters
+                            of 20 flops within 40 um, wires estimated on M5
+clock gates                 placed by the placer beside their registers,
+                            since the gate's output net pulls it there
+gated and free branches     balanced at the leaves after the tree: a leaf
+                            whose registers arrive early gets BUFx4 delay
+                            stages ahead of its driver until its mean lies
+                            within 8 ps of the 95th percentile of all
+                            register arrivals
+weak leaves                 a leaf driver whose registers see more than 45 ps
+                            of slew at SS is upsized before balancing
+tiles                       an H-tree of their own in the channels (array
+                            middle, two halves, four 2 x 2 groups, a BUFx4
+                            beside each clock pin), delayed until the tile
+                            pins lead the registers' mean by the tile's own
+                            insertion delay (190 ps at SS)
+port registers              on leaves like every other register, so they sit
+                            at the mean that the port budgets count from
+wires                       clock nets route on M4 to M7
+scan chains                 reordered after the tree so that each chain
+                            visits its flops leaf by leaf
+==========================  ==================================================
+
+The targets are a spread of the top's register arrivals under 60 ps at SS,
+the tiles' registers at the top's mean within a few ps, and hold repair of
+a few thousand buffers. The spread matters for hold, not setup. Two
+registers in different gated branches that are one short path apart need a
+hold buffer for every 15 ps or so by which the capture side is late, and
+at FF that is what hold repair paid for. Balancing adds delay to the early
+leaves only, so insertion grows by about the lower half of the old spread.
+
+The scan chains are stitched by location before the tree exists, so a
+chain used to change leaf at almost every flop, and in shift each of those
+hops is a clock-to-output into SI with the two leaves' skew against it.
+Over half of the top's hold buffers sat on those paths. After the tree,
+each chain keeps its flops and its ends but visits them leaf by leaf, in
+the order in which the chain first reached each leaf, so that only the
+hops between leaves still see skew (``flow/scan_restitch.tcl``). The same
+step runs in the tile.
 
 Sizes and floorplan
 -------------------
