@@ -388,6 +388,32 @@ def case_special():
     case.microbatch(beats, faults=[{0: 0x7F80}], expect=[(15, 0, 0), (0, 1, 0)])
     assert case.block.log[-2]["expected"][12:16] == [gm.INF32] * 4
     case.drain_packet()
+
+    # Opposite infinities meet in one add of one tile row's column sums, and
+    # every other entry is finite. An add that loses the NaN gives an
+    # infinity of either sign, so each pattern runs against both expected
+    # infinities, with a clear in between because C and the expected sums
+    # are kept across microbatches.
+    case.load(clear=True, row_format=E5M2, col_format=E4M3, shift=0)
+    columns = [ONE + n for n in range(16)]
+    patterns = []
+    for tile_row in range(4):
+        for signs in ([E5M2_INF, E5M2_NEGATIVE_INF, E5M2_ONE, E5M2_ONE],
+                      [E5M2_ONE, E5M2_ONE, E5M2_NEGATIVE_INF, E5M2_INF],
+                      [E5M2_INF, E5M2_ONE, E5M2_NEGATIVE_INF, E5M2_ONE]):
+            rows = [E5M2_ONE] * 16
+            rows[4 * tile_row:4 * tile_row + 4] = signs
+            patterns.append(rows)
+    for tile_row in range(3):
+        rows = [E5M2_ONE] * 16
+        rows[4 * tile_row] = E5M2_INF
+        rows[4 * tile_row + 4] = E5M2_NEGATIVE_INF
+        patterns.append(rows)
+    for rows in patterns:
+        for infinity in (0xFF80, 0x7F80):
+            case.microbatch([Beat(rows, columns)], faults=[{0: infinity}], expect=[(0, 0, 0)])
+            assert case.block.log[-1]["actual"] == [gm.NAN32] * 16
+            case.load(clear=True)
     return case
 
 

@@ -10,8 +10,9 @@ module gemm_top_tb;
   localparam int DRAIN_BEATS = 64;
   localparam int MACS_PER_BEAT = 256;
   localparam int CHECK_LIMIT = 64;
-  localparam int READY_LIMIT = 24;
+  localparam int READY_RISE = 9;
   localparam int RESET_MIN = 4;
+  localparam int RESET_OPEN = 2;
   localparam int STALL_LIMIT = 2000;
   localparam int QUIET_CYCLES = 128;
 
@@ -29,12 +30,14 @@ module gemm_top_tb;
   localparam int TRAFFIC_IDLE = 0;
   localparam int TRAFFIC_HOLD = 1;
   localparam int TRAFFIC_RANDOM = 2;
+  localparam int TRAFFIC_STALL = 3;
 
   // where a run is cut short by the next reset
   localparam int STOP_NONE = 0;
   localparam int STOP_BEATS = 1;
   localparam int STOP_CHECK = 2;
   localparam int STOP_DRAIN = 3;
+  localparam int STOP_STATUS = 4;
 
   logic clk;
   logic rst_n;
@@ -117,6 +120,7 @@ module gemm_top_tb;
   bit judged;
   bit active;
   bit rst_prev;
+  int reset_cycle;
   int since_release;
   bit ready_seen;
   int worst_ready;
@@ -147,6 +151,9 @@ module gemm_top_tb;
   bit status_valid_prev;
   bit status_ready_prev;
   logic [23:0] status_data_prev;
+  int lost_beats;
+  int lost_drain_beats;
+  int lost_words;
 
   // driver state
   logic [31:0] random_state;
@@ -523,9 +530,26 @@ module gemm_top_tb;
     if (cycle > cycle_limit)
       fail($sformatf("watchdog: %0d cycles", cycle_limit));
 
-    // outputs low while in reset
-    if (judged && !rst_prev && (op_ready || drain_valid || status_valid))
-      fail($sformatf("op_ready %0b, drain_valid %0b, status_valid %0b in reset", op_ready, drain_valid, status_valid));
+    // scan edge registers
+    // The tiles' RTL ties scan_out low, and it also stands for the tile in
+    // gate simulation, so chains 0 to 31 show zeros once the edge registers
+    // have been clocked.
+    if (cycle > 2 && scan_out[31:0] != '0)
+      fail($sformatf("scan_out[31:0] is %h with the tile chains tied low", scan_out[31:0]));
+
+    // cycles of a reset
+    reset_cycle = rst_n ? 0 : reset_cycle + 1;
+
+    // The ports still work in the first two cycles of a reset, so a transfer
+    // there is only counted as lost.
+    if (!rst_n && reset_cycle <= RESET_OPEN) begin
+      lost_beats += int'(op_valid && op_ready);
+      lost_drain_beats += int'(drain_valid && drain_ready);
+      lost_words += int'(status_valid && status_ready);
+    end
+    if (!rst_n && reset_cycle > RESET_OPEN && (op_ready || drain_valid || status_valid))
+      fail($sformatf("op_ready %0b, drain_valid %0b, status_valid %0b in cycle %0d of a reset", op_ready, drain_valid,
+                     status_valid, reset_cycle));
 
     if (!rst_n) begin
       judged = 1;
@@ -536,12 +560,19 @@ module gemm_top_tb;
       waiting_next = 0;
     end else if (judged) begin
       since_release++;
+
+      // first rise of op_ready
+      // The outputs seen at the n-th edge with rst_n high were set by the
+      // edge before it, so op_ready is first seen high at edge READY_RISE + 1.
+      if (since_release <= READY_RISE && (op_ready || drain_valid || status_valid))
+        fail($sformatf("op_ready %0b, drain_valid %0b, status_valid %0b %0d cycles after reset", op_ready, drain_valid,
+                       status_valid, since_release - 1));
+      if (since_release == READY_RISE + 1 && !op_ready)
+        fail($sformatf("op_ready still low %0d cycles after reset", READY_RISE));
       if (op_ready && !ready_seen && since_release - 1 > worst_ready)
         worst_ready = since_release - 1;
       if (op_ready)
         ready_seen = 1;
-      if (!ready_seen && since_release > READY_LIMIT)
-        fail($sformatf("op_ready still low %0d cycles after reset", since_release - 1));
 
       // held outputs
       if (rst_prev && drain_valid_prev && !drain_ready_prev && (!drain_valid || drain_data != drain_data_prev))
@@ -732,6 +763,9 @@ module gemm_top_tb;
       rst_n = 0;
       if (traffic == TRAFFIC_RANDOM) begin
         scramble_inputs();
+      end else if (traffic == TRAFFIC_STALL) begin
+        drain_ready = 0;
+        status_ready = 0;
       end else begin
         if (traffic == TRAFFIC_IDLE) begin
           op_valid = 0;
@@ -776,6 +810,7 @@ module gemm_top_tb;
         STOP_BEATS: done = op_index >= stop_at;
         STOP_CHECK: done = checks_issued > 0 && cycle - last_beat_cycle >= stop_at;
         STOP_DRAIN: done = drain_count >= stop_at;
+        STOP_STATUS: done = status_valid;
         default: done = op_index == op_length && drain_count == drain_length && status_count == status_length;
       endcase
       if (cycle - last_progress > STALL_LIMIT)
@@ -798,7 +833,9 @@ module gemm_top_tb;
              drain_length, status_length);
   endtask
 
-  // resets from a random start, alone, and in a microbatch, a check and a drain
+  // Resets from a random start, alone, and in a microbatch, a check, a status
+  // word and a drain. Inputs held into a reset give the ports transfers in its
+  // first two cycles, which must be lost.
   task automatic reset_sequence(string name);
     rst_n = 1;
     repeat (20 + random_below(200)) begin
@@ -811,11 +848,15 @@ module gemm_top_tb;
       drive();
     end
     run_case(name, RESET_MIN, TRAFFIC_IDLE, STOP_BEATS, 1 + random_below(first_last_line + 1));
+    run_case(name, RESET_MIN, TRAFFIC_HOLD, STOP_BEATS, 1 + random_below(op_length - 1));
     run_case(name, RESET_MIN, TRAFFIC_HOLD, STOP_CHECK, 0);
     run_case(name, RESET_MIN, TRAFFIC_HOLD, STOP_CHECK, 1 + random_below(40));
+    run_case(name, RESET_MIN, TRAFFIC_HOLD, STOP_STATUS, 0);
+    run_case(name, RESET_MIN, TRAFFIC_STALL, STOP_STATUS, 0);
     if (planned_drains == 0)
       fail("the reset case has no drain to interrupt");
     run_case(name, RESET_MIN, TRAFFIC_HOLD, STOP_DRAIN, 1 + random_below(DRAIN_BEATS - 2));
+    run_case(name, RESET_MIN, TRAFFIC_STALL, STOP_DRAIN, 1 + random_below(DRAIN_BEATS - 2));
     run_case(name, RESET_MIN + 1 + random_below(8), TRAFFIC_HOLD, STOP_NONE, 0);
   endtask
 
@@ -828,6 +869,7 @@ module gemm_top_tb;
     judged = 0;
     active = 0;
     rst_prev = 1;
+    reset_cycle = 0;
     since_release = 0;
     ready_seen = 0;
     worst_ready = 0;
@@ -858,6 +900,9 @@ module gemm_top_tb;
     status_valid_prev = 0;
     status_ready_prev = 0;
     status_data_prev = '0;
+    lost_beats = 0;
+    lost_drain_beats = 0;
+    lost_words = 0;
     offered_index = -1;
     gap_left = 0;
     drain_stall = 0;
@@ -904,6 +949,10 @@ module gemm_top_tb;
     end
 
     $display("op_ready rose at most %0d cycles after reset", worst_ready);
+    $display("lost in the first two cycles of a reset: %0d beats, %0d drain beats, %0d status words", lost_beats,
+             lost_drain_beats, lost_words);
+    if (test_name == "reset" && (lost_beats == 0 || lost_drain_beats == 0 || lost_words == 0))
+      fail("some port saw no transfer in the first two cycles of a reset");
     if (checks_measured > 0)
       $display("FIGURE check_cycles %0d", worst_check);
     if (test_name == "workload" && total_batch_cycles > 0) begin

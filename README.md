@@ -83,8 +83,8 @@ Timing is sign-off's unless the run says otherwise. Bench figures are from
 | Static IR drop | 3% a rail: 0.8% tile, 2.2% top | 0.23% | 8.56% VDD (fails), 1.09% VSS; top-route-01 0.90% and 0.81% | tile-route-01, top-route-02 |
 | DRC, LVS | clean | 0, pass | 0, pass (DRC on 423 of 2,112 windows) | tile-route-01, top-route-02 |
 | Power | at 850 MHz on the workload | 5.62 mW (TT) | 102.6 mW (TT), 90.0 mW of it in the tiles | tile-route-01, top-route-02 |
-| Coverage | 90% of lines and branches | 99.4%, 99.1% | 99.7%, 98.6% | CI |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | 27 of 30, 16 of 20 | CI |
+| Coverage | 90% of lines and branches | 99.4%, 99.1% | 99.7%, 99.6% | CI |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | 28 of 30, 16 of 20 | CI |
 | Scan chains | about 2,500 flops at most | 2 x 1,751, shift passes on the final netlist | 6 x about 1,758 of its own; all 38 chains shift on top-route-02's final netlists | `make scan-shift-tile`, `make scan-shift-top` |
 
 ## What is open
