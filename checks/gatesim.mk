@@ -22,11 +22,13 @@ GATESIM_DIR ?= build/gatesim/flat
 # Each run is one thread, and GATESIM_JOBS of them go at once. A start is
 # zeros, ones or randomN, N being Verilator's seed. GATESIM_RUNS picks runs
 # of the bench by name (test=workload), and is empty for all of them.
-# GATESIM_PLUSARGS go to every run, and GATESIM_TIMEOUT is in seconds a run.
+# GATESIM_PLUSARGS go to every run (+tile_netlist turns off the bench's check
+# that the RTL tiles tie their scan outputs low), and GATESIM_TIMEOUT is in
+# seconds a run.
 GATESIM_JOBS     ?= 3
 GATESIM_STARTS   ?= zeros ones random1 random2 random3
 GATESIM_RUNS     ?=
-GATESIM_PLUSARGS ?=
+GATESIM_PLUSARGS ?= +tile_netlist
 GATESIM_TIMEOUT  ?= 1800
 
 GATESIM_NETLIST := $(GATESIM_DIR)/netlist

@@ -85,6 +85,7 @@ module gemm_top_tb;
   int cycle_limit;
   bit backpressure;
   bit trace;
+  bit tile_netlist;
   bit failed;
 
   // case contents
@@ -532,9 +533,10 @@ module gemm_top_tb;
 
     // scan edge registers
     // The tiles' RTL ties scan_out low, and it also stands for the tile in
-    // gate simulation, so chains 0 to 31 show zeros once the edge registers
-    // have been clocked.
-    if (cycle > 2 && scan_out[31:0] != '0)
+    // sign-off's gate simulation, so chains 0 to 31 show zeros once the edge
+    // registers have been clocked. With the tiles' own netlists
+    // (+tile_netlist) each chain ends on a real flop, so the check is off.
+    if (!tile_netlist && cycle > 2 && scan_out[31:0] != '0)
       fail($sformatf("scan_out[31:0] is %h with the tile chains tied low", scan_out[31:0]));
 
     // cycles of a reset
@@ -930,6 +932,7 @@ module gemm_top_tb;
     passes = 1;
     void'($value$plusargs("passes=%d", passes));
     trace = $test$plusargs("trace");
+    tile_netlist = $test$plusargs("tile_netlist");
 
     rst_n = 0;
     op_valid = 0;
