@@ -133,15 +133,40 @@ proc build_tile_tree {tile_iterms root_net} {
     return $root_name
 }
 
-# Leaf drivers and their register clock pins, by driver instance
-proc clock_leaves {} {
+# Leaf drivers and their register clock pins, by driver instance. A pure
+# leaf drives registers only; a mixed driver also drives other buffers or
+# gates.
+proc clock_leaves {{kind pure}} {
     set leaves {}
     foreach pin [register_clock_pins] {
         set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
         if {[llength $driver] != 1} continue
         dict lappend leaves [sta::sta_to_db_inst [$driver instance]] $pin
     }
-    return $leaves
+    set found {}
+    dict for {inst pins} $leaves {
+        set loads 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isInputSignal]} {
+                    incr loads
+                }
+            }
+        }
+        if {($loads == [llength $pins]) == ($kind eq "pure")} {
+            dict set found $inst $pins
+        }
+    }
+    return $found
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
 }
 
 proc percentile {values share} {
@@ -162,6 +187,46 @@ proc balance_clock_leaves {} {
     set block [ord::get_db_block]
     set db [ord::get_db]
 
+    set arrivals {}
+    foreach pin [register_clock_pins] {
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    set target [percentile $arrivals $cts(balance_share)]
+    set window [expr {$cts(balance_step) / 2.0}]
+    set added 0
+
+    # Early registers on a mixed driver move to a buffer of their own, so
+    # that they can be delayed without the branches below that driver.
+    set split 0
+    dict for {inst pins} [clock_leaves mixed] {
+        if {[mean_arrival $pins] >= $target - $window} continue
+        set output {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set output [$iterm getNet]
+            }
+        }
+        incr split
+        set net [odb::dbNet_create $block clk_split_net_$split]
+        $net setSigType CLOCK
+        set x 0
+        set y 0
+        foreach pin $pins {
+            set register [sta::sta_to_db_inst [$pin instance]]
+            set iterm [$register findITerm [get_property $pin lib_pin_name]]
+            $iterm disconnect
+            $iterm connect $net
+            lassign [$register getLocation] register_x register_y
+            incr x $register_x
+            incr y $register_y
+        }
+        set count [llength $pins]
+        add_clock_buffer clk_split_$split $cts(balance_buffer) $output $net \
+            [expr {$x / $count}] [expr {$y / $count}]
+    }
+    estimate_parasitics -placement
+    utl::info FLW 73 "$split early groups of registers split off mixed drivers"
+
     # Slew at the leaves
     set stronger [dict create BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L]
     set resized 0
@@ -178,24 +243,12 @@ proc balance_clock_leaves {} {
     }
     estimate_parasitics -placement
     utl::info FLW 70 "$resized leaf drivers made stronger for slew"
-
-    set arrivals {}
-    foreach pin [register_clock_pins] {
-        lappend arrivals [get_property $pin arrival_max_rise]
-    }
-    set target [percentile $arrivals $cts(balance_share)]
-    set window [expr {$cts(balance_step) / 2.0}]
-    set added 0
     for {set round 1} {$round <= $cts(balance_rounds)} {incr round} {
         # Every leaf is judged before any is changed, since timing on a half-
         # edited tree reads the new nets without parasitics.
         set early {}
         dict for {inst pins} [clock_leaves] {
-            set sum 0.0
-            foreach pin $pins {
-                set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-            }
-            if {$sum / [llength $pins] < $target - $window} {
+            if {[mean_arrival $pins] < $target - $window} {
                 lappend early $inst
             }
         }

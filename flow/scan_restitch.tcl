@@ -75,6 +75,7 @@ proc restitch_by_leaf {chain_file order_file} {
         set order {}
         set groups {}
         set previous_leaf ""
+        set chain_hops 0
         foreach name $names {
             set inst [$block findInst $name]
             if {$inst eq "NULL"} {
@@ -82,7 +83,7 @@ proc restitch_by_leaf {chain_file order_file} {
             }
             set leaf [leaf_of $inst]
             if {$leaf ne $previous_leaf} {
-                incr hops_before
+                incr chain_hops
             }
             set previous_leaf $leaf
             if {![dict exists $groups $leaf]} {
@@ -92,10 +93,20 @@ proc restitch_by_leaf {chain_file order_file} {
         }
 
         # The leaf of the last flop goes last, so that the chain still ends
-        # next to its scan output.
-        set order [list {*}[lsearch -all -inline -not -exact $order $previous_leaf] $previous_leaf]
+        # next to its scan output. A chain whose ends share a leaf keeps
+        # its order.
+        incr hops_before $chain_hops
+        if {$previous_leaf eq [lindex $order 0]} {
+            set groups [dict create $previous_leaf [lmap name $names {$block findInst $name}]]
+            set order [list $previous_leaf]
+            incr hops_after [expr {$chain_hops - 1}]
+        } else {
+            set order [list {*}[lsearch -all -inline -not -exact $order $previous_leaf] $previous_leaf]
+        }
 
-        set previous [[$block findBTerm $input] getNet]
+        # The chain keeps its first and last flop, so the port buffers on
+        # either end stay where they are.
+        set previous [[[lindex [dict get $groups [lindex $order 0]] 0] findITerm SI] getNet]
         puts $report "chain [lsearch -exact $chains $chain] $input $output [llength $names]"
         foreach leaf $order {
             incr hops_after
@@ -111,12 +122,8 @@ proc restitch_by_leaf {chain_file order_file} {
                 puts $report [$inst getName]
             }
         }
-        set bterm [$block findBTerm $output]
-        set old [$bterm getNet]
-        if {$old ne $previous} {
-            lappend old_nets $old
-            $bterm disconnect
-            $bterm connect $previous
+        if {[$inst getName] ne [lindex $names end]} {
+            utl::error FLW 83 "chain to $output would end on [$inst getName], not [lindex $names end]"
         }
     }
     close $report
