@@ -101,10 +101,10 @@ $(FLAT_DIR)/%.rpt: $(TOP)/final.odb $(TILE)/final.odb $(VARS_gemm_tile) scripts/
 signoff: signoff-tile signoff-top flat-timing targets reset-x scan-shift-tile \
 	scan-shift-top power-sources tile-check top-check
 
-signoff-tile: $(TILE)/final.gds
+signoff-tile: $(TILE)/final.gds $(addprefix $(HANDOFF)/gemm_tile/,$(HANDOFF_VIEWS_gemm_tile))
 	$(SIGNOFF) run signoff/gemm_tile.toml -j $(SIGNOFF_CORES)
 
-signoff-top: $(TOP)/final.gds tile-abstract
+signoff-top: $(TOP)/final.gds tile-abstract $(addprefix $(HANDOFF)/gemm_top/,$(HANDOFF_VIEWS_gemm_top))
 	$(SIGNOFF) run signoff/gemm_top.toml -j $(SIGNOFF_CORES)
 
 # Layout pictures for runs/

@@ -44,3 +44,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after placement; the RTL ties scan_out low"
+
+# Committed views
+# views/gemm_tile/ holds the LEF and Liberty that integration receives. The
+# hand-off writes them with their header line from this layout, and make
+# views copies them there.
+[[rebuilt]]
+committed = "views/gemm_tile/gemm_tile.lef"
+built = "build/handoff/gemm_tile/gemm_tile.lef"
+
+[[rebuilt]]
+committed = "views/gemm_tile/gemm_tile_*.lib"
+built = "build/handoff/gemm_tile/gemm_tile_*.lib"

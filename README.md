@@ -21,7 +21,8 @@ placement, its four lanes in vertical slices above the register file, is in
 
 The specification is `doc/plan.rst`, the ports and beat formats are in
 `doc/interface.rst`, and `doc/design_review.rst` lists the review findings
-with the test or run that covers each.
+with the test or run that covers each. `doc/integration.rst` gives what
+chip integration needs: pins, budgets, clock, reset, power and scan.
 
 ## Status
 
@@ -42,10 +43,12 @@ it:
   the clock-pin slew at TT (70.7 ps against 60). `signoff/pending` lists
   each with its figure.
 
-`make handoff` writes both levels' views for integration (GDS, LEF,
-Liberty at SS, TT and FF, one corner a session, netlist, SPEF and SDC)
-into `build/handoff/`; the top's come from top-route-02 and carry its
-misses.
+`make handoff` writes each level's views for integration into
+`build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlist, and the SPEF
+and SDC of each corner and mode), from its final database and the SPEF of
+its own sign-off run. `make handoff-tile` and `make handoff-top` write one
+level. The LEF and Liberty are also committed in `views/`, refreshed by
+`make views`, and sign-off holds them to the ones built from its layout.
 
 The figures below are top-route-02's unless a row says otherwise; the
 flow at commit `a26373c` builds that database, and `169bed8` holds its
@@ -141,7 +144,8 @@ command that judges every level; only its SIGNOFF PASS signs a level off.
 | `make -k signoff` | both levels from synthesis to GDS, `signoff run` at each level, and the project's own checks below (hours, outside CI) |
 | `make tile-gds`, `make top-gds` | one level to GDS, one database a stage under `build/flow/` (`tile-place`, `tile-cts`, `tile-route` and so on stop earlier) |
 | `make tile-eco`, `make top-eco` | setup, hold and slew repair on a routed level's extracted parasitics, and a reroute of the nets it touched (`13_eco.odb`), which the final stage reads with `TILE_FINAL_FROM=13_eco` or `TOP_FINAL_FROM=13_eco` |
-| `make tile-abstract`, `make handoff` | the tile's LEF and Liberty at SS, TT and FF for the top; GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/` |
+| `make tile-abstract`, `make handoff` | the tile's LEF and Liberty at SS, TT and FF for the top; GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/`, after each level's sign-off run (`handoff-tile`, `handoff-top` for one level) |
+| `make views` | the committed LEF and Liberty in `views/`, copied from the hand-off |
 | `make flat-timing` | the top with every tile's netlist and SPEF in OpenSTA, func and shift at SS and FF |
 | `make targets` | the targets that `signoff` does not measure (utilization, shape, channels, pins, layers, SLVT share, register file share and slack, operand reach, clock-path slew) |
 | `make scan-shift-tile`, `make scan-shift-top` | a shift through every scan chain of the final netlists in Icarus |
