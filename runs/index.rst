@@ -99,7 +99,7 @@ Overflow and DRC apply to routed runs only.
      - 0 router markers; DRC 0
      - 9,786.9 (top's own cells, sign-off)
    * - eco-trial-01 (tile)
-     - with the record
+     - 299a458
      - gemm_tile
      - ECO on tile-route-01, hold target 25 ps (trial)
      - +76.3
@@ -109,7 +109,7 @@ Overflow and DRC apply to routed runs only.
      - 0 router markers
      - 4,465.5 (cells and taps, flow)
    * - eco-trial-01 (top)
-     - with the record
+     - 299a458
      - gemm_top
      - ECO on top-route-02, repair only (route stopped at 10% of pass 1)
      - -66.4 before repair (flow)
@@ -118,3 +118,23 @@ Overflow and DRC apply to routed runs only.
      - --
      - --
      - --
+   * - top-cts-trial-03
+     - 32afd3d
+     - gemm_top
+     - clock tree trials on the placed 0.5 um halo database
+     - -148.7 (flow, trial 2, scan_out[34])
+     - -596.4 (flow)
+     - +9.8 (FF, flow)
+     - --
+     - --
+     - 9,670.6 (flow)
+   * - tile-route-02
+     - 04bed38
+     - gemm_tile
+     - GDS; whole sign-off run, SIGNOFF PASS
+     - +63.8 (sign-off, SS)
+     - 0
+     - +12.3 (sign-off, SS); +6.3 (FF)
+     - 0
+     - 0 router markers; DRC 0
+     - 4,040.0 (sign-off)

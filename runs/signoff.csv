@@ -1,16 +1,16 @@
 name,figure,value
-gemm_tile,cell_area_um2,4162.72
-gemm_tile,core_area_um2,7558.56
-gemm_tile,die_area_um2,7938.81
+gemm_tile,cell_area_um2,4039.97
+gemm_tile,core_area_um2,7141.94
+gemm_tile,die_area_um2,7511.69
 gemm_tile,excepted_endpoints,0
 gemm_tile,exceptions,2
-gemm_tile,hold_slack_ns,0.00688
+gemm_tile,hold_slack_ns,0.006318
 gemm_tile,period_ns,1.176
-gemm_tile,power_mw,5.62285
-gemm_tile,setup_slack_ns,0.090867
+gemm_tile,power_mw,5.49515
+gemm_tile,setup_slack_ns,0.063784
 gemm_tile,synth_cells,30444
 gemm_tile,timed_endpoints,14276
-gemm_tile,wire_length_um,127535
+gemm_tile,wire_length_um,131852
 gemm_top,bench_check_cycles,53
 gemm_top,bench_macs_per_cycle,256
 gemm_top,cell_area_um2,9786.85
