@@ -17,7 +17,7 @@ operand port, router and trunk registers in the west strip, and the drain
 collector (purple) and comparator (brown) in the south strip. The green
 specks in the channels are hold and repair buffers. The tile's own
 placement, its four lanes in vertical slices above the register file, is in
-`runs/tile-route-01.png`.
+`runs/tile-route-02.png`.
 
 The specification is `doc/plan.rst`, the ports and beat formats are in
 `doc/interface.rst`, and `doc/design_review.rst` lists the review findings
@@ -27,21 +27,14 @@ chip integration needs: pins, budgets, clock, reset, power and scan.
 ## Status
 
 The tile is signed off: `signoff run signoff/gemm_tile.toml` gives SIGNOFF
-PASS on its routed GDS (`runs/tile-route-01.rst`). The top is not signed
-off. Two whole `signoff run signoff/gemm_top.toml` runs have been made on
-it:
-
-- `top-route-01`, the first pass (its database corrected in place before
-  detailed routing): open slack, clocks, electrical, routing, LVS and DRC,
-  all listed in its record.
-- `top-route-02`, the top rebuilt from the committed flow with the fixes
-  that the first run called for (power straps clear of the tiles' edges, a
-  slew limit for repair, the tiles on a clock tree of their own): DRC, LVS
-  and routing pass, and 25 checks in all. It fails on IR drop (8.56% on
-  VDD, against 2.2%), whose cause is found (see What is open), and is open
-  on setup (-79.3 ps at SS), hold (-47.4 ps at FF), 11 slew violations and
-  the clock-pin slew at TT (70.7 ps against 60). `signoff/pending` lists
-  each with its figure.
+PASS on its routed GDS, now on the specification's 58% outline (die
+7,511.7 um2 against a goal of at most 7,680; `runs/tile-route-02.rst`).
+The top is not signed off. Its last whole `signoff run` is still
+`top-route-02`, which failed on IR drop (8.56% on VDD) and was open on
+setup, hold, slew and clock-pin slew. Every one of those misses has a fix
+in the flow or the RTL since (review cases 15 to 23), and the top is being
+rebuilt on the new tile as `top-route-03`. `signoff/pending` lists each
+open item with its last figure.
 
 `make handoff` writes each level's views for integration into
 `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlist, and the SPEF
@@ -50,17 +43,12 @@ its own sign-off run. `make handoff-tile` and `make handoff-top` write one
 level. The LEF and Liberty are also committed in `views/`, refreshed by
 `make views`, and sign-off holds them to the ones built from its layout.
 
-The figures below are top-route-02's unless a row says otherwise; the
-flow at commit `a26373c` builds that database, and `169bed8` holds its
-pending rows and recorded figures. Since then the top's SDC leaves out its
-port drivers for the views only (`169bed8`), and the strap halo round the
-tiles has changed (`8be4ec5`); the halo has not been run past the power
-grid.
-
-The RTL is frozen at commit `db5f380`; `rtl/` has not changed since. Any
-later RTL change needs a reason from a report, a review finding or a
-failing test. The first such change is known: the top's timing reports ask
-for registers on the tile scan ports (see What is open).
+The RTL was frozen at commit `db5f380`. One change has been made since,
+with the sign-off report of `top-route-02` as its reason (commit
+`64e23d6`): the reset is registered at its pin and copied by region, so
+`op_ready`, `drain_valid` and `status_valid` fall from the third cycle of
+a reset, and a plain register stands at each end of every tile scan chain
+at the top's edge. The top's synthesis went from 50,834 to 50,972 cells.
 
 ## Targets and results
 
@@ -70,22 +58,22 @@ Timing is sign-off's unless the run says otherwise. Bench figures are from
 
 | Target | Specification | Tile | Top | Run |
 |---|---|---|---|---|
-| Clock, setup | 1.176 ns (850 MHz) | +90.9 ps at SS func, +5.77 ns shift | -79.3 ps at SS func (33 endpoints), +29.3 ps at TT, +68.5 ps at FF; +5.39 ns shift | tile-route-01, top-route-02 |
-| Hold | 8 ps uncertainty, 10 ps margin in the flow | +6.9 ps at FF, func and shift | -31.9 ps at SS, -37.9 ps at TT, -47.4 ps at FF (475 endpoints), in both modes | tile-route-01, top-route-02 |
-| Clock tree | port registers within 5% of the period; clock-pin slew 60 ps at TT | latency 211 ps, skew 23 ps, pass | latency 538 ps, port skew 58.6 ps (pass), clock-pin slew 70.7 ps (6 pins) | tile-route-01, top-route-02 |
+| Clock, setup | 1.176 ns (850 MHz) | +63.8 ps at SS func, +5.82 ns shift | -79.3 ps at SS func (33 endpoints), +29.3 ps at TT, +68.5 ps at FF; +5.39 ns shift | tile-route-02, top-route-02 |
+| Hold | 8 ps uncertainty, 10 ps margin in the flow | +6.3 ps at FF, func and shift | -31.9 ps at SS, -37.9 ps at TT, -47.4 ps at FF (475 endpoints), in both modes | tile-route-02, top-route-02 |
+| Clock tree | port registers within 5% of the period; clock-pin slew 60 ps at TT | mean arrival 212.7 ps, port skew 12.4 ps, slew 35.9 ps, pass | latency 538 ps, port skew 58.6 ps (pass), clock-pin slew 70.7 ps (6 pins) | tile-route-02, top-route-02 |
 | Flat timing | the top with every tile's SPEF, both modes, SS and FF | -- | every loaded net annotated; setup -105.2 ps at SS; hold -31.9 ps at SS, -47.4 ps at FF; inside the tiles -73.9 ps setup, -6.1 ps hold | top-route-02 |
 | Throughput | 256 MACs a cycle | -- | 256 | bench `test=workload` |
 | Check time | at most 64 cycles | -- | 53, 56 for 4n + 1 beats | bench |
 | Cells | tile 53,200, top's own 39,600 planned | 30,444 synthesized | 46,584 synthesized, within 1.5 times the plan; 69,506 placed; 503,214 at both levels | tile-place-01, top-place-01, top-route-02 |
-| Utilization | tile 58% routed | 55.5% | 68.1% with the tiles (no target) | tile-route-01, top-route-02 |
-| Shape | tile square; top 1.1 : 1, channels at most 12 um | 89.10 um square | 475.52 x 432.27 um, channels 11.84 to 11.89 um | `make targets` |
+| Utilization | tile 58% routed (57 to 59%) | 57.0% | 68.1% with the tiles (no target) | tile-route-02, top-route-02 |
+| Shape | tile square; top 1.1 : 1, channels at most 12 um | 86.67 um square (7,511.7 um2, goal at most 7,680) | 475.52 x 432.27 um, channels 11.84 to 11.89 um | `make targets` |
 | Routing layers | tile M1 to M6; top M1 to M7, power M8 and M9 | M2 to M6 | M2 to M7, supply to M9 | `make targets` |
-| SLVT share | at most 35% of cells | 28.0% | 18.2% of its own cells | `make targets` |
-| Register file | at most 30% of tile cell area | 9.1%, loop slack +117.8 ps at SS | -- | `make targets` |
+| SLVT share | at most 35% of cells | 29.5% | 18.2% of its own cells | `make targets` |
+| Register file | at most 30% of tile cell area | 9.4%, loop slack +83.9 ps at SS | -- | `make targets` |
 | Operand reach | 4 cycles to the farthest tile | -- | 4 stages to every tile, the farthest 574.5 um from the port | `make targets` |
-| Static IR drop | 3% a rail: 0.8% tile, 2.2% top | 0.23% | 8.56% VDD (fails), 1.09% VSS; top-route-01 0.90% and 0.81% | tile-route-01, top-route-02 |
-| DRC, LVS | clean | 0, pass | 0, pass (DRC on 423 of 2,112 windows) | tile-route-01, top-route-02 |
-| Power | at 850 MHz on the workload | 5.62 mW (TT) | 102.6 mW (TT), 90.0 mW of it in the tiles | tile-route-01, top-route-02 |
+| Static IR drop | 3% a rail: 0.8% tile, 2.2% top | 0.17% VDD, 0.18% VSS | 8.56% VDD (fails), 1.09% VSS; top-route-01 0.90% and 0.81% | tile-route-02, top-route-02 |
+| DRC, LVS | clean | 0, pass | 0, pass (DRC on 423 of 2,112 windows) | tile-route-02, top-route-02 |
+| Power | at 850 MHz on the workload | 5.50 mW (TT) | 102.6 mW (TT), 90.0 mW of it in the tiles | tile-route-02, top-route-02 |
 | Coverage | 90% of lines and branches | 99.4%, 99.1% | 99.7%, 99.6% | CI |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | 28 of 30, 16 of 20 | CI |
 | Scan chains | about 2,500 flops at most | 2 x 1,751, shift passes on the final netlist | 6 x about 1,758 of its own; all 38 chains shift on top-route-02's final netlists | `make scan-shift-tile`, `make scan-shift-top` |
@@ -146,6 +134,8 @@ command that judges every level; only its SIGNOFF PASS signs a level off.
 | `make tile-eco`, `make top-eco` | setup, hold and slew repair on a routed level's extracted parasitics, and a reroute of the nets it touched (`13_eco.odb`), which the final stage reads with `TILE_FINAL_FROM=13_eco` or `TOP_FINAL_FROM=13_eco` |
 | `make tile-abstract`, `make handoff` | the tile's LEF and Liberty at SS, TT and FF for the top; GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/`, after each level's sign-off run (`handoff-tile`, `handoff-top` for one level) |
 | `make views` | the committed LEF and Liberty in `views/`, copied from the hand-off |
+| `make gatesim-flat` | the top's final netlist with the tile's final netlist in all 16 places in Verilator, on every run of the top bench from zero, one and three random start states (about 9 minutes on 3 cores, outside CI; `runs/gatesim-flat-01.rst`) |
+| `make ir-maps IR_DIR=... IR_PREFIX=...` | a picture of the static IR drop of each rail from a sign-off run's `ir/` folder |
 | `make flat-timing` | the top with every tile's netlist and SPEF in OpenSTA, func and shift at SS and FF |
 | `make targets` | the targets that `signoff` does not measure (utilization, shape, channels, pins, layers, SLVT share, register file share and slack, operand reach, clock-path slew) |
 | `make scan-shift-tile`, `make scan-shift-top` | a shift through every scan chain of the final netlists in Icarus |
