@@ -1,0 +1,91 @@
+Top on the 58% tile, with the clock plan
+========================================
+
+The top rebuilt from synthesis on the new RTL (registered reset, scan edge
+registers, commit ``64e23d6``) and the tile of ``tile-route-02``, with the
+flow at commit ``04bed38``: the clock plan (leaves balanced, chains ordered
+by clock leaf), ``rst_n`` on the west edge, a 100 um wire limit in repair
+and the 0.5 um strap halo. Stages up to global routing ran at 8 threads,
+detailed routing at 12.
+
+The top's stages read the tile's views of the first tile-route-02 build
+(before its chains kept their port buffers). The rebuilt tile changed
+neither its outline nor its pins, and its Liberty only in the clock tree's
+buffers, so the top was not placed again; sign-off reads the new views.
+
+Floorplan
+---------
+
+.. code-block:: text
+
+   [INFO FLW-0040] tile 86.670 x 86.670 um, array 382.32 x 382.32 um
+   [INFO FLW-0041] die 464.832 x 422.550 um, west strip 66.31 um, south strip 24.03 um
+   [INFO FLW-0011] swapped 10550 flops to SDFHx1
+   [INFO FLW-0013] 64 flops left plain by u_scan_edge/*
+
+The die is 196,415 um2 against the goal of at most 200,500 um2 (205,554 um2
+in ``top-route-02``).
+
+Clock tree
+----------
+
+The first try of this stage delayed a driver that fed registers and a long
+wire buffer both, which took 55 registers below it to 768 ps, and its
+hold repair stopped at -80 ps. Balancing now splits early registers off
+such drivers first.
+
+.. code-block:: text
+
+   [INFO FLW-0073] 591 early groups of registers split off mixed drivers
+   [INFO FLW-0070] 16 leaf drivers made stronger for slew
+   [INFO FLW-0071] balance round 1: 932 leaves delayed, registers 641.2 ps (579.8 to 762.6), target 667.7 ps
+   [INFO FLW-0071] balance round 6: 0 leaves delayed, registers 672.8 ps (634.3 to 762.6), target 667.7 ps
+   [INFO FLW-0072] 2151 balance buffers
+   [INFO FLW-0064] registers 672.8 ps (634.3 to 762.6), tile pins 481.8 ps (471.0 to 493.4), tiles short by 1.0 ps
+   [INFO FLW-0082] chains restitched by clock leaf: 7524 leaf changes before, 1349 after, 20 unloaded buffers removed
+
+Register arrivals after the stage, at SS with placement parasitics:
+
+==============================  ==================  ====================
+Figure                          before              this run
+==============================  ==================  ====================
+least to greatest               538.5 to 669.7 ps   634.4 to 763.8 ps
+1st to 99th percentile          --                  660.1 to 690.8 ps
+5th to 95th percentile          --                  661.9 to 684.8 ps
+tile clock pins                 407.0 to 429.7 ps   471.1 to 493.6 ps
+hold buffers, tree              11,475              5,104
+hold buffers, global route      1,623               3,172
+instances after global route    87,047              85,684
+==============================  ==================  ====================
+
+The column before is the tree stage of commit ``8be4ec5`` on the old RTL and
+tile, and global routing as in ``top-route-02``.
+
+Of the 10,614 registers, 58 arrive after 700 ps. The latest two (763.8
+ps) are the edge registers of tile chains 7 and 15, ``u_scan_edge/
+tile_scan_in[7]`` and ``[15]``, at the array's north-east corner beside
+their pins, where no other register of the top stands: the builder reached
+them over about 500 um of wire through three long-wire buffers. At FF they
+are clocked 157 ps after the mean, so their inputs from ``scan_in[7]`` and
+``scan_in[15]``, whose minimum delay counts from the mean, need more than
+hold repair gave (11 buffers, then it stopped).
+
+Of the 8,276 hold buffers, 1,006 drive SI pins, 1,251 D pins and 3,636
+other hold buffers: long strings on a few paths, the scan inputs among
+them.
+
+Global route
+------------
+
+No overflow (M2 18%, M3 16%, M4 13%, M7 0.02%).
+
+.. code-block:: text
+
+   global_route: setup WNS -19.6 ps, TNS -29.4 ps, hold WNS -33.8 ps, 85684 instances, cell area 10454.6 um2
+
+Setup misses are three paths from the trunk's column 3 registers into
+``u_tile_0_3`` (-19.6 ps at worst), the farthest tile from the west strip.
+Hold misses are the scan inputs into their edge registers: ``scan_in[15]``
+-33.8 ps, ``scan_in[7]`` -31.5 ps, and ``scan_in[23]``, ``[31]`` and
+``[24]`` at about -5 ps. Nine slew misses remain on nets to tile pins in
+the channels (up to 454 ps against 320).
