@@ -46,8 +46,8 @@ its fifth pass (8,884, 1,066, 733, 10, 0) in 27 minutes.
 
    [INFO FLW-0001] synthesized 3731.3 um2 with 3502 flops, scan netlist 3986.6 um2, routed estimate 4066.3 um2
    [INFO FLW-0002] core 84.510 um square, die 86.670 um
-   [INFO FLW-0082] chains restitched by clock leaf: 2121 leaf changes before, 339 after, 4 unloaded buffers removed
-   [INFO RSZ-0032] Inserted 404 hold buffers.
+   [INFO FLW-0082] chains restitched by clock leaf: 2121 leaf changes before, 339 after, 0 unloaded buffers removed
+   [INFO RSZ-0032] Inserted 402 hold buffers.
 
 =============================  ===========  ==========  ============  ==========
 Figure                         placed       clock tree  global route  routed
@@ -80,9 +80,9 @@ SIGNOFF PASS (28 passed, 16 minutes):
 ========================  ===========================================
 Figure                    sign-off (``tile-route-01`` in brackets)
 ========================  ===========================================
-setup slack, func         +63.8 ps SS, +219.7 ps TT, +243.4 ps FF (+90.9, +187.8, +221.4)
+setup slack, func         +63.8 ps SS, +209.9 ps TT, +239.5 ps FF, the last two on chain outputs (+90.9, +187.8, +221.4)
 hold slack, func          +12.3 ps SS, +11.1 ps TT, +6.3 ps FF (+19.5, +11.0, +6.9)
-setup slack, shift        +5,816 ps SS
+setup slack, shift        +5,808.6 ps SS
 hold slack, shift         +6.3 ps FF
 clock mean, port skew     212.7 ps at SS, 12.4 ps (limit 58.8)
 clock slew                35.9 ps at TT (limit 60)

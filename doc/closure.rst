@@ -1,0 +1,390 @@
+Blairmore-GEMM closure
+======================
+
+The tile ``gemm_tile`` meets 850 MHz (1.176 ns) on ``tile-route-02``, the
+routed tile that sign-off passed. Its timing is set by the accumulate loop
+between the register file and the four lanes, which the requirements name
+as the tile's known risk. At the top the known risk is the operand stream,
+whose 256 bits arrive with 35% of a period left and must reach all 16
+tiles. Every tile figure here is from ``tile-route-02``. The top is being
+rebuilt on the current flow, so its sections only say what will stand
+there.
+
+Tile
+----
+
+Register-file loop
+~~~~~~~~~~~~~~~~~~
+
+Lane ``p`` serves output column ``p``, so its read and write ports reach the
+four entries of that column, and each entry comes round again every four
+cycles. The loop has four register stages, one cycle each, and no timing
+exception covers any of them:
+
+=====  ==============================  =============================================
+Cycle  Captured in                     Work in the cycle
+=====  ==============================  =============================================
+1      the lane's operand register     read of the entry through the lane's row
+       (``fp_add`` stage 1:            selects, merge into the augend, magnitude
+       ``larger_q``, ``smaller_q``,    order and alignment
+       ``sticky_q`` and flags)
+2      ``total_q``, ``count_q``        add or subtract, leading-zero count
+3      ``sum``                         normalize, round, flush and overflow
+4      the entry                       write-back through one AND-OR gate, on the
+                                       entry's gated clock
+=====  ==============================  =============================================
+
+The entry written at the end of cycle 4 is read in cycle 5, its next turn,
+so no bypass is needed.
+
+The requirements expected the write side to set the tile's timing, with the
+lanes' normalize and round landing on four write ports whose selects reach
+all 512 bits. The RTL keeps those apart:
+
+- Normalize and round have a cycle of their own, which ends in the lane's
+  ``sum`` register, so the write cycle carries only that register to the
+  entry.
+- A row's write select does not touch the data. ``write_row[r]`` drives the
+  enables of that row's four clock gates, and each gate clocks the 32 flops
+  of one entry. The select flop reaches five endpoints, four of them gate
+  enables, and the fan-out to the bits rides on the gated clock nets, which
+  the tree builder balances like any other.
+- The data into an entry passes one AND-OR gate whose source selects
+  (``from_lane``, ``from_checkpoint``) only change on a restore or a clear.
+  Those selects do reach every bit (``write_checkpoint`` 529 endpoints,
+  ``checkpoint_zero`` 1,045), but their commands only come while the tile
+  is idle. They are still timed in one cycle.
+- On the read side each lane keeps its own registered copy of its four row
+  selects (``read_row``, 16 flops in all). Each copy reaches the 108
+  operand and addend register inputs of its own lane and one scan input.
+  The read is a one-hot AND-OR of the four entries of the lane's column.
+
+The cost of this lands on the read side. The entry reaches the adder
+unregistered, and stage 1 orders and aligns the two operands in the same
+cycle, so that stage holds the tile's worst path at SS. The table gives the
+worst path of each segment on ``tile-route-02`` in func, setup at each
+corner and hold at FF, where hold is tightest (slack in ps):
+
+=====================================  ========  ========  ========  ===========
+Segment (launch to capture)            SS        TT        FF        hold, FF
+=====================================  ========  ========  ========  ===========
+row select to operand register         +63.8     +379.8    +553.5    +91.9
+entry to operand register              +83.9     +391.8    +562.2    +59.3
+addend to operand register             +108.1    +403.2    +562.3    +37.1
+operand register to stage 2            +157.2    +438.8    +593.0    +13.7
+stage 2 to ``sum`` (normalize, round)  +272.3    +512.6    +629.1    +26.8
+``sum`` to entry                       +799.8    +908.8    +971.6    +27.4
+``write_row`` to entry clock gates     +779.5    +891.3    +950.1    +105.7
+restore and clear selects to entries   +364.7    +590.9    +700.7    +81.8
+=====================================  ========  ========  ========  ===========
+
+The worst path of the tile at SS on ``tile-route-02`` runs from lane 1's
+row select into its operand register. Our session and sign-off report it
+alike (clock tree and most of stage 1 left out):
+
+.. code-block:: text
+
+   Fanout  Cap  Slew  Delay   Time   Description
+                             228.4 ^ g_lane[1].u_lane/read_row[0]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+        2  3.1  50.4   80.5  308.8 ^ g_lane[1].u_lane/read_row[0]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+        9  6.5  75.4   55.2  364.0 v g_lane[1].u_lane/_607_/Y (INVx1_ASAP7_75t_R)
+        1  0.6  18.0   60.3  424.3 v u_regfile/_3544_/Y (AO22x1_ASAP7_75t_R)
+        4  4.3  30.4   42.6  466.9 v u_regfile/_3545_/Y (AO221x2_ASAP7_75t_SL)
+       10  9.2  81.9   63.5  530.4 v g_lane[1].u_lane/_554_/Y (AO221x1_ASAP7_75t_SL)
+       20 17.2 115.5   70.6 1025.7 ^ g_lane[1].u_lane/u_add/_2800_/Y (NAND2x2_ASAP7_75t_SL)
+       23 16.4  36.6   48.5 1137.0 v g_lane[1].u_lane/u_add/place578/Y (BUFx6f_ASAP7_75t_L)
+        1  0.8  17.3   34.2 1273.0 v g_lane[1].u_lane/u_add/_3500_/Y (OR4x1_ASAP7_75t_SL)
+                            1273.1   data arrival time
+                            1336.8   data required time
+                              63.8   slack (MET)
+
+Of the 1,044.7 ps from the clock pin to the data pin, the select flop, its
+inverter and the read AND-OR take 238.5 ps, the merge into the augend
+63.5 ps, and stage 1 the other 742.7 ps over 17 cells. The launch clock
+arrives 32.9 ps after the capture clock on the derated edges, and
+reconvergence pessimism removal gives 17.6 ps of that back.
+
+``make targets-tile`` counts as the loop the registers that lie on a cycle
+through the register file (512 entries and 896 lane registers), and finds
++83.9 ps. The row selects are not on that cycle, since their next state
+comes from the sequencer, but they feed the same stage, and their +63.8 ps
+is the tile's worst setup at SS. At TT and FF the tile's worst setup is on
+the chain outputs (+209.9 and +239.5 ps) and the next worst on inputs
+(+219.7 and +243.4 ps), away from the loop. The loop's tightest hold is
++13.7 ps at FF (lane 2, ``infinite_q`` to ``infinite_2q``), and the tile's
+is +6.3 ps at FF on a scan path.
+
+The requirements ask for the register file's area share and its worst port
+and loop slack. On ``tile-route-02``, at SS in func:
+
+====================================  ==========================================
+Figure                                Value
+====================================  ==========================================
+area share                            9.4% (2,510 cells, 379.7 of 4,040.0 um2
+                                      of cells), limit 30%
+worst write port                      +364.7 ps, ``write_checkpoint`` to
+                                      ``g_row[2].g_lane[3].entry[13]``
+worst write from a lane               +799.8 ps
+worst read port                       +83.9 ps, ``g_row[0].g_lane[2].entry[24]``
+                                      to lane 2's ``smaller_q[2]``
+worst loop path                       +83.9 ps (the same path)
+worst path into the loop's stage 1    +63.8 ps, from lane 1's ``read_row[0]``
+====================================  ==========================================
+
+Clock tree
+~~~~~~~~~~
+
+The tile has one clock pin, ``clk``, on its north edge. Of its 3,502
+registers, 1,838 run free and 1,664 sit behind 29 clock gates: 16 for the
+register file's entries (32 flops each), four for the checkpoint bank (128
+each), eight for the operand buffer's slots (64 each) and one for the chain
+input register (128). The tree builder made one tree for the gates and one
+for the free registers from the same root, and a small tree behind each
+gate. The registers' tree clusters up to 20 flops within 40 um on a leaf.
+In the routed tile that comes to 361 clock buffers (BUFx12 and BUFx8, LVT),
+one delay buffer at the head of the registers' tree and 164 dummy loads
+that even out leaf nets, 526 cells and 96.5 um2 in all.
+
+The worst path above shows the usual depth: six buffers from the pin to a
+free register, and three, the gate and two more to a register-file entry.
+Sign-off measures the insertion as the mean of every register's clock
+arrival, each taken midway between its early and late arrival. Our session
+finds the same at every corner on ``tile-route-02`` (ps):
+
+======  ==========  ================  ========  =======================
+Corner  Mean        Least to most     Spread    5th to 95th percentile
+======  ==========  ================  ========  =======================
+SS      212.7       200.4 to 231.6    31.2      205.5 to 228.4
+TT      155.2       145.2 to 168.8    23.6      150.2 to 165.9
+FF      123.5       114.6 to 134.3    19.7      119.4 to 131.2
+======  ==========  ================  ========  =======================
+
+The spread by unit shows where the ends lie (ps, ``tile-route-02``):
+
+========================  =========  ===================  ===================
+Unit                      Registers  SS, mean (range)     FF, mean (range)
+========================  =========  ===================  ===================
+lanes                     1,540      209.4 (203.5-218.5)  122.7 (118.6-129.2)
+register file             512        213.9 (206.2-231.6)  123.0 (118.5-134.3)
+operand buffer            576        212.1 (205.8-216.2)  122.1 (119.4-125.3)
+checkpoint bank           512        225.5 (217.3-230.1)  129.5 (124.8-132.6)
+chain registers           256        207.5 (200.4-213.5)  120.6 (114.6-125.4)
+sequencer                 106        210.1 (205.8-213.4)  123.5 (120.4-125.4)
+========================  =========  ===================  ===================
+
+The checkpoint bank sits about 13 ps late at SS. Its data comes straight
+from the entries, so the late clock shows in the hold of the commit copy,
++11.1 ps at FF, while its setup has +547.6 ps at SS. The clock gates' own
+clock pins sit at 124.1 ps on average at SS (84.7 to 147.1 ps).
+
+The port budgets count from the mean, so the registers at the pins must sit
+near it. The 342 port registers (207 behind inputs, 135 in front of
+outputs, scan ports included) lie within 12.4 ps of the mean at SS
+(``chain_data_q[67]``, 200.4 ps), 10.0 ps at TT and 8.9 ps at FF. Sign-off
+allows 58.8 ps (5% of the period) and reads the same 12.4 ps. The output
+registers alone lie within 4.0 ps at SS. The tile's Liberty view at SS,
+which is what the top sees of this tree, gives the clock pin a tree path
+of 172.3 to 213.9 ps on the rising edge.
+
+The worst clock-pin slew is 35.9 ps at TT against sign-off's 60 ps, at lane
+1's ``smaller_q[19]``, and 44.7 ps at SS and 32.4 ps at FF, also at lane
+1's operand register. The SDC sets no slew limit of its own on clock paths.
+
+Hold repair inserted 402 buffers at the clock tree stage, where 317
+endpoints missed by up to 12.7 ps before repair, and 14 more at global
+routing. The routed tile holds 416 (BUFx2, RVT, 30.3 um2):
+
+====================================================  =======
+Where the hold buffers sit                            Buffers
+====================================================  =======
+on input ports, for the 20 ps minimum input delay     186
+into scan inputs (``SI``)                             145
+into data inputs (``D``)                              67
+driving another hold buffer                           18
+====================================================  =======
+
+``tile-route-01`` needed about 2,000, before the scan chains were ordered by
+clock leaf after the tree.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The tile's grid has rails on M1 and M2, and straps on M5 (0.12 um) and M6
+(0.288 um) every 5.4 um, and its M6 straps are its supply pins. The
+specification gives each rail 3%, of which the tile has 0.8% and the top
+2.2%, since the drops of the two levels add. Sign-off solves each rail with
+every instance's TT power on the workload (5.50 mW in all) at 0.7 V, fed at
+the M6 pins. On ``tile-route-02``:
+
+=====  ==========  ======  =====  ==========  =========================
+Rail   Worst drop  Share   Limit  Mean drop   Worst node (x, y)
+=====  ==========  ======  =====  ==========  =========================
+VDD    1.20 mV     0.17%   0.8%   0.16 mV     34.0 um, 1.9 um
+VSS    1.23 mV     0.18%   0.8%   0.16 mV     34.0 um, 1.6 um
+=====  ==========  ======  =====  ==========  =========================
+
+Both worst nodes are in the bottom rows, below the lowest M6 strap, where a
+leaf clock buffer (``clkbuf_leaf_87_clk_regs``), ``chain_out_data``
+registers and their output buffers stand together at the south edge. The
+maps use the same colour scale as every other run, from no drop to 3% of
+0.7 V, with the worst node boxed.
+
+.. figure:: ../runs/tile-route-02-ir-VDD.png
+   :width: 45%
+
+   Static IR drop on VDD, ``tile-route-02``
+
+.. figure:: ../runs/tile-route-02-ir-VSS.png
+   :width: 45%
+
+   Static IR drop on VSS, ``tile-route-02``
+
+Power
+~~~~~
+
+Sign-off takes the activity from the bench's workload run (``+test=workload``
+with the basic, commit and special cases, 898.5 ns at 850 MHz) and reads the
+power at TT with the extracted parasitics. On ``tile-route-02`` the tile
+uses 5.50 mW (4.94 nJ over the run):
+
+==============  ========  =====
+Group           mW        Share
+==============  ========  =====
+clock network   1.272     23.2%
+sequential      2.537     46.2%
+combinational   1.686     30.7%
+==============  ========  =====
+
+The same total splits into 3.666 mW internal, 1.696 mW switching and
+0.133 mW leakage (2.4%). Leakage is part of each group above, not a group
+of its own. Summed by unit from sign-off's power of each instance:
+
+===============================  ========  =====
+Unit                             mW        Share
+===============================  ========  =====
+lanes                            2.772     50.4%
+clock tree (without the gates)   1.254     22.8%
+chain registers, drain mux       0.492     9.0%
+operand buffer                   0.319     5.8%
+register file                    0.144     2.6%
+repair buffers                   0.142     2.6%
+sequencer                        0.136     2.5%
+port buffers                     0.134     2.4%
+hold buffers                     0.074     1.3%
+checkpoint bank                  0.028     0.5%
+scan enable buffers              0.001     0.0%
+===============================  ========  =====
+
+The register file costs little because at most one row of four entries is
+clocked in a cycle of accumulation, and the checkpoint bank's clocks stand still outside a
+commit. Of the chain unit's 0.492 mW, the 128 output flops, which run
+free, take 0.191 mW, the 128 input flops 0.168 mW and the drain and output
+multiplexers 0.132 mW.
+
+SLVT cells are 9,065 of the 30,719 cells (29.5%, limit 35%), and they carry
+117.2 of the 133.4 uW of leakage. The lanes hold 6,927 of them (31.8% of
+the lanes' cells), and the register file 760 (30.3%).
+
+Area
+~~~~
+
+The tile is 86.67 um square (7,511.7 um2, goal at most 7,680), with a core
+of 84.51 um (7,141.9 um2). Its cells and taps cover 4,072.0 um2 of the core,
+57.0%, inside the band of 57% to 59% around the specification's 58%. Cell
+area by unit on the routed ``tile-route-02``, taps and fill left out:
+
+============================  ======  ========  =====
+Unit                          Cells   um2       Share
+============================  ======  ========  =====
+lanes (4)                     21,812  2,654.1   65.7%
+register file                 2,510   379.7     9.4%
+operand buffer                1,608   289.1     7.2%
+checkpoint bank               1,554   271.4     6.7%
+chain registers, drain mux    1,031   181.9     4.5%
+sequencer                     367     61.8      1.5%
+clock tree (without gates)    526     96.5      2.4%
+hold buffers                  416     30.3      0.7%
+scan enable buffers           272     27.8      0.7%
+port buffers                  346     25.2      0.6%
+repair buffers                277     22.2      0.5%
+total                         30,719  4,040.0   100%
+============================  ======  ========  =====
+
+The taps and end caps add 1,098 cells and 32.0 um2. Each unit holds its own
+clock gates. Within the lanes, the four FP32 adders take 1,143.3 um2 and the
+four dot products 1,136.7 um2, the FP8 decoders 85.4 um2, and the addend,
+augend and select registers with their multiplexers 288.7 um2. The
+synthesized tile was 3,731.3 um2, the scan netlist 3,986.6 um2, and routing
+left it at 4,040.0 um2.
+
+Top
+---
+
+The top is being rebuilt as ``top-route-03`` on the current flow, the
+current RTL and the tile of ``tile-route-02``. That run is still in
+progress and has not been signed off, so no top figure stands here yet.
+``top-route-02`` ran on an earlier flow and RTL, and its figures are in its
+run record (*Top rebuilt from the committed flow*).
+
+Operand fan-out
+~~~~~~~~~~~~~~~
+
+An operand beat passes the pin flops, the router register and a trunk
+register before it lands in a tile's input register, four stages from the
+west edge to every tile. This section will give, from the sign-off run of
+``top-route-03``, the worst setup and hold of each of those stages at SS,
+TT and FF, the path to the farthest tile, the stage count that ``make
+targets-top`` finds, and the clock arrival of the operand pin registers
+against the mean that the 765 ps budget outside counts from. It has not
+been measured on this flow yet.
+
+Clock tree
+~~~~~~~~~~
+
+This section will give the top's insertion and the spread of its own
+registers at SS and FF, by how much the tile clock pins lead them against
+the tile's insertion above, the port-register skew, the clock-pin slew at
+TT and the hold buffers that repair adds. None of it has been measured on
+this flow yet.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The maps of both rails will be drawn with ``make ir-maps`` from the ir
+check of the top's sign-off run, on the same scale as the tile's, and held
+to the top's 2.2%. The top's run on this flow has not reached sign-off yet.
+
+Power and area
+~~~~~~~~~~~~~~
+
+This section will give the top's power at TT on the workload, split between
+the 16 tiles and the top's own cells, and the top's own cell area by unit
+with its utilization. Neither has been measured on this flow yet.
+
+What was run
+------------
+
+The tile's figures come from four sources, all on ``tile-route-02``
+(commit ``04bed38``, the database that sign-off read):
+
+- ``signoff run signoff/gemm_tile.toml -j 4 --record``, which gave SIGNOFF
+  PASS, for the slacks of each corner, the clock figures, the power and the
+  IR drop.
+- ``make targets-tile``, for the utilization, the SLVT share and the
+  register file's share, port and loop slacks.
+- Our own OpenSTA sessions on ``build/flow/gemm_tile/final.odb`` with
+  ``final.spef``, one corner a session, in func with
+  ``constraints/gemm_tile.sdc``, ``::clock_tree_built`` set, propagated
+  clocks and on-chip variation. The kit's Liberty files were read as the
+  flow lists them, which in func clock all 3,502 registers. The sessions
+  timed the loop segment by segment with ``report_checks`` from the
+  launching registers to the data pins or gate enables of the capturing
+  ones, and read each register's clock arrival as the SDC's helper does. Their worst setup and hold at each corner, mean
+  arrivals, port skew and worst clock-pin slew agree with sign-off to
+  0.1 ps.
+- Cells grouped by module and instance name on the routed database, for the
+  area by unit, and the same groups over sign-off's power of each instance,
+  for the power by unit.
+
+The shift mode was not timed again here, and its sign-off figures are in
+the run record of ``tile-route-02``. Nothing was run at the top.

@@ -22,7 +22,9 @@ placement, its four lanes in vertical slices above the register file, is in
 The specification is `doc/plan.rst`, the ports and beat formats are in
 `doc/interface.rst`, and `doc/design_review.rst` lists the review findings
 with the test or run that covers each. `doc/integration.rst` gives what
-chip integration needs: pins, budgets, clock, reset, power and scan.
+chip integration needs: pins, budgets, clock, reset, power and scan, and
+`doc/closure.rst` the analyses of the known risks (register-file loop,
+operand fan-out, clock trees, IR drop, power and area).
 
 ## Status
 
