@@ -99,7 +99,7 @@ $(FLAT_DIR)/%.rpt: $(TOP)/final.odb $(TILE)/final.odb $(VARS_gemm_tile) scripts/
 # hours, so it runs outside CI.
 .PHONY: signoff signoff-tile signoff-top
 signoff: signoff-tile signoff-top flat-timing targets reset-x scan-shift-tile \
-	scan-shift-top power-sources tile-check top-check
+	scan-shift-top power-sources tile-check top-check gatesim-flat
 
 signoff-tile: $(TILE)/final.gds $(addprefix $(HANDOFF)/gemm_tile/,$(HANDOFF_VIEWS_gemm_tile))
 	$(SIGNOFF) run signoff/gemm_tile.toml -j $(SIGNOFF_CORES)
