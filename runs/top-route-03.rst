@@ -89,3 +89,21 @@ Hold misses are the scan inputs into their edge registers: ``scan_in[15]``
 -33.8 ps, ``scan_in[7]`` -31.5 ps, and ``scan_in[23]``, ``[31]`` and
 ``[24]`` at about -5 ps. Nine slew misses remain on nets to tile pins in
 the channels (up to 454 ps against 320).
+
+Detailed routing and final
+--------------------------
+
+Pin access found a point for every pin. The router's passes left 23,083,
+3,294, 2,285, 45, 1, 1 and 0 violations, in 1 h 57 min on 12 threads
+(peak 30.4 GB). The final stage's own extraction read:
+
+.. code-block:: text
+
+   final: setup WNS 6.4 ps, TNS 0.0 ps, hold WNS -41.8 ps, 334208 instances, cell area 66270.9 um2
+
+``make targets-top`` passes all seven targets: aspect 1.1001, channels
+11.874 to 11.922 um, the operand and drain pins on their sides, signals to
+M7 and supply to M9, SLVT 18.5% of the top's 68,539 cells, and 4 register
+stages from the port to the farthest tile (561.3 um).
+
+The layout picture is ``runs/top-route-03.png``.
