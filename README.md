@@ -9,9 +9,9 @@ design has two levels: a logic-only tile, `gemm_tile`, that owns a 4 x 4 part
 of C, and a top, `gemm_top`, that places 16 tiles and holds the operand
 port, the checksum lanes, the comparator and the recompute sequencer.
 
-![Routed top](runs/top-route-02.png)
+![Routed top](runs/top-route-03.png)
 
-The routed top (`runs/top-route-02.rst`), one colour a unit: the 16 tiles
+The routed top (`runs/top-route-03.rst`), one colour a unit: the 16 tiles
 (red) with 11.9 um channels, the two checksum lanes (blue, orange) and the
 operand port, router and trunk registers in the west strip, and the drain
 collector (purple) and comparator (brown) in the south strip. The green
@@ -31,12 +31,17 @@ operand fan-out, clock trees, IR drop, power and area).
 The tile is signed off: `signoff run signoff/gemm_tile.toml` gives SIGNOFF
 PASS on its routed GDS, now on the specification's 58% outline (die
 7,511.7 um2 against a goal of at most 7,680; `runs/tile-route-02.rst`).
-The top is not signed off. Its last whole `signoff run` is still
-`top-route-02`, which failed on IR drop (8.56% on VDD) and was open on
-setup, hold, slew and clock-pin slew. Every one of those misses has a fix
-in the flow or the RTL since (review cases 15 to 23), and the top is being
-rebuilt on the new tile as `top-route-03`. `signoff/pending` lists each
-open item with its last figure.
+The top is not signed off. Its latest whole `signoff run`, on
+`top-route-03` (the new RTL and tile, the clock plan, the 0.5 um strap
+halo; `runs/top-route-03.rst`), passes IR drop (0.96% VDD, 0.97% VSS),
+LVS, routing and the die-area goal, and is open on one cause: the 64
+plain registers at the ends of the tile scan chains stand beside their
+pins in the array's corners, where no other register of the top stands,
+so the tree reaches them late and with slow edges. They account for the
+setup miss (-12.6 ps at SS, 5 endpoints), nearly all the hold misses
+(-18.9 ps at FF, 47 endpoints), the port skew (63.9 ps against 58.8) and
+the clock-pin slew (105.5 ps at TT against 60). Three data slews remain
+at SS (352 ps against 320). `signoff/pending` lists each with its figure.
 
 `make handoff` writes each level's views for integration into
 `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlist, and the SPEF
@@ -60,20 +65,20 @@ Timing is sign-off's unless the run says otherwise. Bench figures are from
 
 | Target | Specification | Tile | Top | Run |
 |---|---|---|---|---|
-| Clock, setup | 1.176 ns (850 MHz) | +63.8 ps at SS func, +5.82 ns shift | -79.3 ps at SS func (33 endpoints), +29.3 ps at TT, +68.5 ps at FF; +5.39 ns shift | tile-route-02, top-route-02 |
-| Hold | 8 ps uncertainty, 10 ps margin in the flow | +6.3 ps at FF, func and shift | -31.9 ps at SS, -37.9 ps at TT, -47.4 ps at FF (475 endpoints), in both modes | tile-route-02, top-route-02 |
-| Clock tree | port registers within 5% of the period; clock-pin slew 60 ps at TT | mean arrival 212.7 ps, port skew 12.4 ps, slew 35.9 ps, pass | latency 538 ps, port skew 58.6 ps (pass), clock-pin slew 70.7 ps (6 pins) | tile-route-02, top-route-02 |
-| Flat timing | the top with every tile's SPEF, both modes, SS and FF | -- | every loaded net annotated; setup -105.2 ps at SS; hold -31.9 ps at SS, -47.4 ps at FF; inside the tiles -73.9 ps setup, -6.1 ps hold | top-route-02 |
+| Clock, setup | 1.176 ns (850 MHz) | +63.8 ps at SS func, +5.82 ns shift | -12.6 ps at SS func (5 endpoints, scan inputs into edge registers), +78.8 ps at TT, +103.3 ps at FF; +5.38 ns shift | tile-route-02, top-route-03 |
+| Hold | 8 ps uncertainty, 10 ps margin in the flow | +6.3 ps at FF, func and shift | +5.0 ps at SS, +2.4 ps at TT, -18.9 ps at FF (47 endpoints, the edge registers), in both modes | tile-route-02, top-route-03 |
+| Clock tree | port registers within 5% of the period; clock-pin slew 60 ps at TT | mean arrival 212.7 ps, port skew 12.4 ps, slew 35.9 ps, pass | mean arrival 614.4 ps at SS, port skew 63.9 ps (4 edge registers over), clock-pin slew 105.5 ps (10 pins, edge registers); flow: 99% of registers within 660 to 691 ps after the tree | tile-route-02, top-route-03 |
+| Flat timing | the top with every tile's SPEF, both modes, SS and FF | -- | every loaded net annotated; func setup +0.4 ps and hold +5.0 ps at SS; func hold -21.8 ps at FF (302 endpoints, 192 of them tile chain inputs); shift at SS passes | top-route-03 |
 | Throughput | 256 MACs a cycle | -- | 256 | bench `test=workload` |
 | Check time | at most 64 cycles | -- | 53, 56 for 4n + 1 beats | bench |
-| Cells | tile 53,200, top's own 39,600 planned | 30,444 synthesized | 46,584 synthesized, within 1.5 times the plan; 69,506 placed; 503,214 at both levels | tile-place-01, top-place-01, top-route-02 |
-| Utilization | tile 58% routed (57 to 59%) | 57.0% | 68.1% with the tiles (no target) | tile-route-02, top-route-02 |
-| Shape | tile square; top 1.1 : 1, channels at most 12 um | 86.67 um square (7,511.7 um2, goal at most 7,680) | 475.52 x 432.27 um, channels 11.84 to 11.89 um | `make targets` |
+| Cells | tile 53,200, top's own 39,600 planned | 30,444 synthesized | 50,972 synthesized, within 1.5 times the plan; 68,539 placed | tile-place-01, top-route-03 |
+| Utilization | tile 58% routed (57 to 59%) | 57.0% | -- (no target) | tile-route-02 |
+| Shape | tile square; top 1.1 : 1, channels at most 12 um | 86.67 um square (7,511.7 um2, goal at most 7,680) | 464.83 x 422.55 um (196,415 um2, goal at most 200,500), aspect 1.1001, channels 11.874 to 11.922 um | `make targets` |
 | Routing layers | tile M1 to M6; top M1 to M7, power M8 and M9 | M2 to M6 | M2 to M7, supply to M9 | `make targets` |
-| SLVT share | at most 35% of cells | 29.5% | 18.2% of its own cells | `make targets` |
+| SLVT share | at most 35% of cells | 29.5% | 18.5% of its own cells | `make targets` |
 | Register file | at most 30% of tile cell area | 9.4%, loop slack +83.9 ps at SS | -- | `make targets` |
-| Operand reach | 4 cycles to the farthest tile | -- | 4 stages to every tile, the farthest 574.5 um from the port | `make targets` |
-| Static IR drop | 3% a rail: 0.8% tile, 2.2% top | 0.17% VDD, 0.18% VSS | 8.56% VDD (fails), 1.09% VSS; top-route-01 0.90% and 0.81% | tile-route-02, top-route-02 |
+| Operand reach | 4 cycles to the farthest tile | -- | 4 stages to every tile, the farthest 561.3 um from the port | `make targets` |
+| Static IR drop | 3% a rail: 0.8% tile, 2.2% top | 0.17% VDD, 0.18% VSS | 0.96% VDD, 0.97% VSS (top-route-02: 8.56% VDD) | tile-route-02, top-route-03 |
 | DRC, LVS | clean | 0, pass | 0, pass (DRC on 423 of 2,112 windows) | tile-route-02, top-route-02 |
 | Power | at 850 MHz on the workload | 5.50 mW (TT) | 102.6 mW (TT), 90.0 mW of it in the tiles | tile-route-02, top-route-02 |
 | Coverage | 90% of lines and branches | 99.4%, 99.1% | 99.7%, 99.6% | CI |
@@ -82,36 +87,28 @@ Timing is sign-off's unless the run says otherwise. Bench figures are from
 
 ## What is open
 
-- IR drop at the top. The 1.08 um strap halo round the tiles, as wide as
-  the rows' own cut, took the M5 straps off the first cell row beside each
-  tile, whose rails then reach the grid only at the vertical channels (6
-  via stacks on a rail where top-route-01 had 57). The flow now has a
-  0.5 um halo (commit `8be4ec5`), which keeps the straps clear of the tile
-  pins and over that row: its power grid stage gives that rail 57 via
-  stacks again. The rest of the flow has not been run with it, so the
-  figures here are still top-route-02's.
-- The top's setup. The tile scan chains run from the top's pins straight
-  through a tile, so in func their ports hold a tile's clock latency and
-  output arc against the 765 ps budget outside; registers on the tile scan
-  ports at the top's edge are the next RTL change. `rst_n` crosses from
-  the middle of the south edge to `op_ready` at the west edge (-79.3 ps).
-  The operand pin registers sit earlier in the tree than the registers'
-  mean arrival that the port budget counts from (-37.2 ps).
-- The top's hold and clock tree. The tiles hang on a tree of their own,
-  but the registers' tree still spreads 535 to 677 ps at SS behind the
-  clock gates, and hold repair adds about 13,600 buffers; hold misses at FF
-  are between registers behind different gates in the drain collector and
-  checksum lane 0. Six clock pins in the operand port see 70.7 ps of slew
-  at TT.
-- The top's global routing uses no M7: the nets to the tiles run in the
-  channels. Eleven slew violations remain at SS after repair.
-- The ECO stages. On the routed tile, with the hold target raised to
-  25 ps for the trial, `make tile-eco` added 3,701 hold buffers, routed
-  7,331 nets again and routed once more after DRT-1231 on an untouched
-  net, with no violations left and +21.9 ps of hold at FF (run record
-  eco-trial-01). On the routed top, repair added 2,098 cells, but the
-  detailed route, which covers the whole die in every pass, was stopped at
-  10% of its first pass. No top ECO result exists yet.
+- The tile-chain edge registers at the top. They sit beside their scan
+  pins, which stand over the tile columns' ends on the north and south
+  edges, so the ones at the array's corners have no other register of the
+  top near them. The tree reaches them through long-wire buffers (up to
+  764 ps at SS against a mean of 673 ps in the flow), which gives every
+  remaining slack, port-skew and clock-slew miss of top-route-03. Hold
+  repair put eleven buffers on `scan_in[15]` and stopped. The fix is in
+  the floorplan: the tile chains' ports next to the strips, where the
+  top's tree already is, or those registers clocked from the tiles' own
+  tree at the registers' mean. Not yet run.
+- The tiles' 20 ps input hold budget holds for inputs from the top's
+  registers, but not between tiles: flat timing at FF reads -12.3 ps on
+  192 chain inputs, because the tiles' clock pins spread 23 ps at SS. The
+  chain inputs are to go back to a budget of 0, as before.
+- Three data slews at SS (352 ps against 320) on drain collector nets
+  after routing.
+- Hold buffers at the top: 8,276 (5,104 at the tree, 3,172 at global
+  routing), down from about 13,600, but above the few thousand aimed at.
+  1,006 of them drive SI pins and 3,636 another hold buffer.
+- The ECO stages work on the routed tile (eco-trial-01); the top's has
+  only run its repair, since one detailed-route pass over the whole top
+  takes over an hour.
 - Mutants that survive at the top and that no test at the ports can reach:
   the comparator's start waiting for the checksum lanes (the lanes always
   finish first), an inverted clock on one operand-buffer clock gate, the tag
