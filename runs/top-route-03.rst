@@ -107,3 +107,71 @@ M7 and supply to M9, SLVT 18.5% of the top's 68,539 cells, and 4 register
 stages from the port to the farthest tile (561.3 um).
 
 The layout picture is ``runs/top-route-03.png``.
+
+Sign-off
+--------
+
+``signoff run signoff/gemm_top.toml -j 12 --record`` on this database, with
+the views of ``make views-top`` committed first. The pending rows were
+still ``top-route-02``'s, so the ir check failed on its stale row:
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed, 706 s
+           fail slew/func/SS: 3 pins over; worst u_drain_collector/_9208_/B2 0.3523 ns (at most 0.32), place7926/A 0.3518 ns (at most 0.32)
+   OPEN  slack        27 of 30 items passed, 712 s
+           fail setup/func/SS: -0.012584 ns (at least 0), scan_in[7] to u_scan_edge/tile_scan_in[7]$_DFF_P_/D; 5 of 24092 endpoints miss, by 0.04931 ns in all
+           fail hold/func/FF: -0.018865 ns (at least 0), scan_in[24] to u_scan_edge/tile_scan_in[24]$_DFF_P_/D; 47 of 24092 endpoints miss, by 0.2586 ns in all
+   OPEN  clocks       5 of 10 items passed, 1346 s
+           fail port_skew/func/SS/clk: 0.063919 ns (at most 0.0588), u_scan_edge/scan_out[16]$_DFF_P_/CLK at 0.6783, mean 0.6144; 4 of 519 port registers over
+           fail slew/func/TT: 105.45 ps (at most 60), u_scan_edge/scan_out[11]$_DFF_P_/CLK; 10 of 10614 pins over
+   PASS  lvs          7 of 7 items passed, 1752 s
+   FAIL  ir           2 of 3 items passed, 1910 s
+           fail pending/*: nothing fails under the pending row gemm_top:ir: remove the row
+
+==========================  ====================  ====================
+Figure                      ``top-route-02``      this run
+==========================  ====================  ====================
+setup, func SS              -79.3 ps (33)         -12.6 ps (5)
+setup, func TT / FF         +29.3 / +68.5 ps      +78.8 / +103.3 ps
+hold, func SS / TT / FF     -31.9 / -37.9 /       +5.0 / +2.4 /
+                            -47.4 ps (475)        -18.9 ps (47)
+slew misses, SS             11 (533 ps)           3 (352 ps)
+port skew, SS               58.6 ps               63.9 ps
+clock-pin slew, TT          70.7 ps (6 pins)      105.5 ps (10 pins)
+IR drop VDD / VSS           8.56% / 1.09%         0.96% / 0.97%
+die area                    205,554 um2           196,415 um2
+top's own cells, placed     69,506                68,539
+==========================  ====================  ====================
+
+Every slack, port-skew and clock-slew miss falls on the tile chains' edge
+registers, the 64 plain flops of ``u_scan_edge``. Their hold misses have
+two sources: ``scan_in`` ports, whose minimum delay counts from the mean,
+and the tiles' ``scan_out``, whose clock pins lead the mean by the tiles'
+insertion. A register such as ``u_scan_edge/scan_out[21]`` sits on a
+leaf at 482 ps at FF while its tile's output arrives at 484 ps, and it
+needs 497 ps. The IR maps are ``runs/top-route-03-ir-VDD.png`` and
+``-VSS.png``; the worst points are a tile's supply node and a long-wire
+buffer in the south strip.
+
+Flat timing
+-----------
+
+``make flat-timing`` on this database and ``tile-route-02``'s netlist and
+SPEF under every copy:
+
+=====================  =============  =============  ==============
+Mode, corner           setup WNS      hold WNS       hold in tiles
+=====================  =============  =============  ==============
+func, SS               +0.4 ps        +5.0 ps        +22.7 ps
+func, FF               +118.3 ps      -21.8 ps       -12.3 ps
+shift, SS              +5,343.5 ps    +6.6 ps        +30.0 ps
+=====================  =============  =============  ==============
+
+Every loaded net is annotated. At FF 302 endpoints miss hold: 192 are
+tile chain inputs (``chain_data_q``), 14 and 3 are the edge registers, and
+the rest are single paths in the router, the trunk and the drain
+collector. The chain inputs miss because the tile now counts on 20 ps of
+hold from outside, which holds for the top's registers but not between
+tiles, whose clock pins spread 23 ps at SS. Setup through the views and
+flat timing now agree within 13 ps, against 26 ps in ``top-route-02``.
