@@ -167,7 +167,9 @@ in ``design.json`` (``test=NAME``), and model checks as ``make model``.
      - A plain register at each end of every tile chain at the top's edge, left
        plain by the scan swap.
      - ``make scan-shift-top`` (tile chains two flops longer); ``top-route-03``
-       timing
+       timing, where the scan ports pass setup but the registers in the
+       array's corners are clocked late and miss hold, port skew and clock
+       slew (open)
    * - 19
      - The operand port's pin registers sit earlier in the tree than the
        registers' mean (28 ``op_data`` endpoints, -37.2 ps), and port skew
@@ -175,20 +177,23 @@ in ``design.json`` (``test=NAME``), and model checks as ``make model``.
      - moderate
      - The port registers are on balanced leaves like every other register, so
        they sit at the mean that the budgets count from.
-     - ``top-route-03`` port skew and input timing
+     - ``top-route-03``: no ``op_data`` input misses; port skew fails only on
+       the edge registers of case 18
    * - 20
      - Static IR drop reads 8.56% on VDD against 2.2%, because the 1.08 um
        strap halo cut the M5 straps over the first row beside each tile.
      - serious
      - A 0.5 um halo, inside the rows' cut, keeps those straps.
-     - ``top-route-03`` ir, with drop maps of both rails
+     - ``top-route-03`` ir (0.96% VDD, 0.97% VSS), with drop maps of both
+       rails
    * - 21
      - Eleven slew misses at SS (533 ps at an output buffer) and 70.7 ps of
        clock-pin slew at TT on six operand-port registers.
      - moderate
      - Repair limits top nets to 100 um, since routed nets detour round the
        tiles, and weak clock leaves are upsized before balancing.
-     - ``top-route-03`` electrical and clocks
+     - ``top-route-03`` electrical (3 slews at 352 ps, open) and clocks
+       (the operand port passes; the edge registers of case 18 miss)
    * - 22
      - Flat timing read 26 ps worse than sign-off through the views and -6.1 ps
        of hold inside a tile at FF.
@@ -196,7 +201,9 @@ in ``design.json`` (``test=NAME``), and model checks as ``make model``.
      - The hold miss was ``scan_in[2]`` straight into a tile chain, which case
        18 removes. Tile inputs now have a 20 ps hold budget, which the top's
        balanced tree delivers and flat timing checks.
-     - ``make flat-timing`` on ``top-route-03``
+     - ``make flat-timing`` on ``top-route-03``: setup agrees within 13 ps,
+       but tile chain inputs miss the 20 ps budget between tiles (-12.3 ps
+       at FF, open)
    * - 23
      - The ECO stages don't work: the tile's stopped on DRT-1231 and the top's
        had never run.

@@ -138,3 +138,13 @@ Overflow and DRC apply to routed runs only.
      - 0
      - 0 router markers; DRC 0
      - 4,040.0 (sign-off)
+   * - top-route-03
+     - 04bed38
+     - gemm_top
+     - GDS; whole sign-off run, open on the tile-chain edge registers
+     - -12.6 (sign-off, SS)
+     - -49.3 (sign-off, SS)
+     - +5.0 (sign-off, SS); -18.9 (FF)
+     - 0
+     - 0 router markers
+     - 66,270.9 (flow, with the tiles)
