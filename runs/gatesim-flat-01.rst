@@ -131,3 +131,11 @@ The build alone takes about 5 minutes, so no short form fits in 3 minutes
 and the target stays out of ``make ci``. One run
 (``GATESIM_RUNS=test=workload GATESIM_STARTS=random1``) adds 2 s to the
 build.
+
+On top-route-03
+---------------
+
+The same target on the final netlists of ``top-route-03`` (registered reset
+and scan edge registers) and ``tile-route-02``, with the bench's
+``+tile_netlist``: 60 runs, 0 failed, 315 complete cases with 144,640 drain
+beats and 8,130 status words compared, in 846 s on 2 jobs.

@@ -166,6 +166,7 @@ Mode, corner           setup WNS      hold WNS       hold in tiles
 func, SS               +0.4 ps        +5.0 ps        +22.7 ps
 func, FF               +118.3 ps      -21.8 ps       -12.3 ps
 shift, SS              +5,343.5 ps    +6.6 ps        +30.0 ps
+shift, FF              +5,600.3 ps    -21.8 ps       -9.3 ps
 =====================  =============  =============  ==============
 
 Every loaded net is annotated. At FF 302 endpoints miss hold: 192 are
@@ -175,3 +176,11 @@ collector. The chain inputs miss because the tile now counts on 20 ps of
 hold from outside, which holds for the top's registers but not between
 tiles, whose clock pins spread 23 ps at SS. Setup through the views and
 flat timing now agree within 13 ps, against 26 ps in ``top-route-02``.
+
+Gate-level run
+--------------
+
+``make gatesim-flat`` on this database's final netlist with
+``tile-route-02``'s netlist in all 16 places passed: 60 runs, 0 failed, 315
+complete cases with 144,640 drain beats and 8,130 status words compared,
+1,678 s of runs in 846 s on 2 jobs.

@@ -68,7 +68,7 @@ Timing is sign-off's unless the run says otherwise. Bench figures are from
 | Clock, setup | 1.176 ns (850 MHz) | +63.8 ps at SS func, +5.82 ns shift | -12.6 ps at SS func (5 endpoints, scan inputs into edge registers), +78.8 ps at TT, +103.3 ps at FF; +5.38 ns shift | tile-route-02, top-route-03 |
 | Hold | 8 ps uncertainty, 10 ps margin in the flow | +6.3 ps at FF, func and shift | +5.0 ps at SS, +2.4 ps at TT, -18.9 ps at FF (47 endpoints, the edge registers), in both modes | tile-route-02, top-route-03 |
 | Clock tree | port registers within 5% of the period; clock-pin slew 60 ps at TT | mean arrival 212.7 ps, port skew 12.4 ps, slew 35.9 ps, pass | mean arrival 614.4 ps at SS, port skew 63.9 ps (4 edge registers over), clock-pin slew 105.5 ps (10 pins, edge registers); flow: 99% of registers within 660 to 691 ps after the tree | tile-route-02, top-route-03 |
-| Flat timing | the top with every tile's SPEF, both modes, SS and FF | -- | every loaded net annotated; func setup +0.4 ps and hold +5.0 ps at SS; func hold -21.8 ps at FF (302 endpoints, 192 of them tile chain inputs); shift at SS passes | top-route-03 |
+| Flat timing | the top with every tile's SPEF, both modes, SS and FF | -- | every loaded net annotated; func setup +0.4 ps and hold +5.0 ps at SS; hold -21.8 ps at FF in func (302 endpoints, 192 of them tile chain inputs) and shift; shift at SS passes | top-route-03 |
 | Throughput | 256 MACs a cycle | -- | 256 | bench `test=workload` |
 | Check time | at most 64 cycles | -- | 53, 56 for 4n + 1 beats | bench |
 | Cells | tile 53,200, top's own 39,600 planned | 30,444 synthesized | 50,972 synthesized, within 1.5 times the plan; 68,539 placed | tile-place-01, top-route-03 |
