@@ -184,3 +184,7 @@ Gate-level run
 ``tile-route-02``'s netlist in all 16 places passed: 60 runs, 0 failed, 315
 complete cases with 144,640 drain beats and 8,130 status words compared,
 1,678 s of runs in 846 s on 2 jobs.
+
+``make scan-shift-top`` on the final netlists shifts all 38 chains, the
+tile chains with their two edge registers (``scan-shift: PASS, 38
+chains``).

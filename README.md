@@ -83,7 +83,7 @@ Timing is sign-off's unless the run says otherwise. Bench figures are from
 | Power | at 850 MHz on the workload | 5.50 mW (TT) | 102.6 mW (TT), 90.0 mW of it in the tiles | tile-route-02, top-route-02 |
 | Coverage | 90% of lines and branches | 99.4%, 99.1% | 99.7%, 99.6% | CI |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | 28 of 30, 16 of 20 | CI |
-| Scan chains | about 2,500 flops at most | 2 x 1,751, shift passes on the final netlist | 6 x about 1,758 of its own; all 38 chains shift on top-route-02's final netlists | `make scan-shift-tile`, `make scan-shift-top` |
+| Scan chains | about 2,500 flops at most | 2 x 1,751, shift passes on the final netlist | 6 x about 1,758 of its own; the 32 tile chains two flops longer with the edge registers; all 38 chains shift on top-route-03's final netlists | `make scan-shift-tile` (tile-route-02), `make scan-shift-top` (top-route-03) |
 
 ## What is open
 
