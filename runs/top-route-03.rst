@@ -128,6 +128,15 @@ still ``top-route-02``'s, so the ir check failed on its stale row:
    PASS  lvs          7 of 7 items passed, 1752 s
    FAIL  ir           2 of 3 items passed, 1910 s
            fail pending/*: nothing fails under the pending row gemm_top:ir: remove the row
+   PASS  routing      6 of 6 items passed, 2362 s
+   PASS  drc          3 of 3 items passed, 4745 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF FAIL gemm_top (not signed off): 26 passed; failed: ir; open: slack, clocks, electrical; not applicable: frozen, antenna, faults, record
+
+The run took 80 minutes, the DRC deck 4,745 s of them on 405 of the die's
+2,021 windows. Power on the workload is 102.1 mW at TT. The ir row is
+gone from ``signoff/pending``, and the recorded figures are in
+``runs/signoff.csv``.
 
 ==========================  ====================  ====================
 Figure                      ``top-route-02``      this run

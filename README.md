@@ -34,7 +34,7 @@ PASS on its routed GDS, now on the specification's 58% outline (die
 The top is not signed off. Its latest whole `signoff run`, on
 `top-route-03` (the new RTL and tile, the clock plan, the 0.5 um strap
 halo; `runs/top-route-03.rst`), passes IR drop (0.96% VDD, 0.97% VSS),
-LVS, routing and the die-area goal, and is open on one cause: the 64
+DRC, LVS, routing and the die-area goal, 26 checks in all, and is open on one cause: the 64
 plain registers at the ends of the tile scan chains stand beside their
 pins in the array's corners, where no other register of the top stands,
 so the tree reaches them late and with slow edges. They account for the
@@ -79,8 +79,8 @@ Timing is sign-off's unless the run says otherwise. Bench figures are from
 | Register file | at most 30% of tile cell area | 9.4%, loop slack +83.9 ps at SS | -- | `make targets` |
 | Operand reach | 4 cycles to the farthest tile | -- | 4 stages to every tile, the farthest 561.3 um from the port | `make targets` |
 | Static IR drop | 3% a rail: 0.8% tile, 2.2% top | 0.17% VDD, 0.18% VSS | 0.96% VDD, 0.97% VSS (top-route-02: 8.56% VDD) | tile-route-02, top-route-03 |
-| DRC, LVS | clean | 0, pass | 0, pass (DRC on 423 of 2,112 windows) | tile-route-02, top-route-02 |
-| Power | at 850 MHz on the workload | 5.50 mW (TT) | 102.6 mW (TT), 90.0 mW of it in the tiles | tile-route-02, top-route-02 |
+| DRC, LVS | clean | 0, pass | 0, pass (DRC on 405 of 2,021 windows) | tile-route-02, top-route-03 |
+| Power | at 850 MHz on the workload | 5.50 mW (TT) | 102.1 mW (TT) | tile-route-02, top-route-03 |
 | Coverage | 90% of lines and branches | 99.4%, 99.1% | 99.7%, 99.6% | CI |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | 28 of 30, 16 of 20 | CI |
 | Scan chains | about 2,500 flops at most | 2 x 1,751, shift passes on the final netlist | 6 x about 1,758 of its own; the 32 tile chains two flops longer with the edge registers; all 38 chains shift on top-route-03's final netlists | `make scan-shift-tile` (tile-route-02), `make scan-shift-top` (top-route-03) |
