@@ -93,11 +93,13 @@ Ports                                           Side   Layer  Order
 ``drain_valid``                                               ``drain_data[0]``, then ready and valid
 ``status_data``, ``status_ready``,              east   M4     above the drain: ``status_data[23]`` up to
 ``status_valid``                                              ``status_data[0]``, then ready and valid
-``scan_in``, ``scan_out`` 0 to 15               north  M5     above the tile column of each chain (tile rows
-                                                              0 and 1, see Scan), ``scan_out`` about 0.5 um
-                                                              east of its ``scan_in``
-``scan_in``, ``scan_out`` 16 to 31              south  M5     as chains 0 to 15, for tile rows 2 and 3
-``scan_in``, ``scan_out`` 32 to 37              south  M5     spread evenly from west to east
+``scan_in``, ``scan_out`` 0 to 31               south  M5     under the tile column of each chain (see Scan):
+                                                              chain ``8r + 2c`` at 2r + 1 um from tile column
+                                                              ``c``'s west end, chain ``8r + 2c + 1`` at
+                                                              2r + 2 um from its east end, ``scan_out`` about
+                                                              0.5 um east of its ``scan_in``
+``scan_in``, ``scan_out`` 32 to 37              south  M5     spread evenly from west to east, each at least
+                                                              2.5 um clear of the tile chains' ports
 ``VDD``, ``VSS``                                above  M9     straps (see Power)
 ==============================================  =====  =====  ===================================================
 

@@ -96,15 +96,32 @@ proc build_tile_tree {tile_iterms root_net} {
     if {[llength $columns] != 4 || [llength $rows] != 4} {
         utl::error FLW 65 "the tiles stand in [llength $columns] columns and [llength $rows] rows, not 4 and 4"
     }
+    # The leaf buffers stand over the tiles' clock pins on their north
+    # edges. Each group buffer stands in the vertical channel halfway
+    # between its two tile rows' pins, and each half buffer and the root
+    # halfway between the buffers that they drive, so that every tile pin
+    # is reached over about the same length of wire. With the group buffers
+    # in the horizontal channel between their rows, the far row's pins were
+    # about 90 um further off, and after routing those tiles were clocked
+    # up to 88 ps later at FF than the tiles whose chains feed them
+    # (runs/top-route-03.rst).
+    set pin_y {}
+    foreach row $rows {
+        lappend pin_y [expr {[lindex $row 1] + 500}]
+    }
     set x_middle [channel_middle $columns 1]
-    set y_middle [channel_middle $rows 1]
+    set half_y {}
+    foreach half {0 1} {
+        lappend half_y [expr {([lindex $pin_y [expr {2 * $half}]] + [lindex $pin_y [expr {2 * $half + 1}]]) / 2}]
+    }
+    set y_middle [expr {([lindex $half_y 0] + [lindex $half_y 1]) / 2}]
 
     set root_name tile_clkbuf_root
     set root_out [odb::dbNet_create $block tile_clk_root]
     $root_out setSigType CLOCK
     add_clock_buffer $root_name $cts(tile_buffer) $root_net $root_out $x_middle $y_middle
     foreach half {0 1} {
-        set y_half [channel_middle $rows [expr {2 * $half}]]
+        set y_half [lindex $half_y $half]
         set half_net [odb::dbNet_create $block tile_clk_half_$half]
         $half_net setSigType CLOCK
         add_clock_buffer tile_clkbuf_half_$half $cts(tile_buffer) $root_out $half_net $x_middle $y_half

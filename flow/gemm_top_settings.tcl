@@ -65,7 +65,7 @@ set place(density) 0.5
 
 # Repair
 set repair(setup_margin) 10
-set repair(design_margin) 15    ;# slew and capacitance: % of the limits kept in hand, since routed slews read higher than placed ones
+set repair(design_margin) 25    ;# slew and capacitance: % of the limits kept in hand, since routed slews read higher than placed ones (at 15, three drain-collector nets read 352 ps against 320 after routing in top-route-03)
 set repair(max_wire_length) 100  ;# um, since routed nets detour round the tiles
 
 # Clock tree

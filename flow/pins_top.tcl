@@ -89,22 +89,106 @@ spread $east east [um [$core yMin]] $east_top
 
 # Scan
 # Tile (r, c) holds chains 8r + 2c and 8r + 2c + 1, whose tile pins sit at
-# the west and east ends of its north and south edges. Tile rows 0 and 1
-# take their ports on the north edge and rows 2 and 3 on the south edge,
-# each over its tile column's ends. The top's own chains, cut by x after
-# placement, have their ports spread along the south edge in the same order.
+# the west and east ends of the tile's edges. Every tile chain has its
+# ports on the south edge, under its tile column's ends, one pair of
+# tracks a tile row. The plain registers of u_scan_edge at both ends of
+# each chain are fixed in the south strip beside those ports, among the
+# top's own registers and their clock leaves. Placed by their ports at the
+# north and south edges instead, the ones in the array's corners had no
+# other register of the top near them, and the tree reached them late and
+# with slow edges (runs/top-route-03.rst).
+set tile_ports {}
 foreach inst [$block getInsts] {
     if {![regexp {^u_tile_(\d+)_(\d+)$} [$inst getName] -> row column]} continue
     set box [$inst getBBox]
-    set side [expr {$row < 2 ? "north" : "south"}]
-    set offset [expr {($row % 2) * 2.0 + 1.0}]
+    set offset [expr {$row * 2.0 + 1.0}]
     foreach half {0 1} {
         set chain [expr {8 * $row + 2 * $column + $half}]
         set x [expr {$half ? [um [$box xMax]] - $offset - 1.0 : [um [$box xMin]] + $offset}]
-        put_pin "scan_in\[$chain\]" $side $x
-        put_pin "scan_out\[$chain\]" $side [expr {$x + 0.5}]
+        put_pin "scan_in\[$chain\]" south $x
+        put_pin "scan_out\[$chain\]" south [expr {$x + 0.5}]
+        lappend tile_ports [list $chain $row $x]
     }
 }
+
+# Edge registers: the one after scan_in[k] and the one before scan_out[k]
+# stand over their ports, each tile row's pair in rows of its own a few
+# rows above the core's south edge, on the first free sites.
+proc free_x {row_box x width occupied} {
+    set step $::site_width
+    set origin [$row_box xMin]
+    set x [expr {$origin + int(round(($x - $origin) / double($step))) * $step}]
+    for {set tries 0} {$tries < 400} {incr tries} {
+        set clash 0
+        foreach box $occupied {
+            lassign $box x0 y0 x1 y1
+            if {$x < $x1 && $x + $width > $x0 && [$row_box yMin] < $y1 && [$row_box yMax] > $y0} {
+                set clash 1
+                break
+            }
+        }
+        if {!$clash && $x + $width <= [$row_box xMax]} {
+            return $x
+        }
+        incr x $step
+    }
+    utl::error FLW 46 "no free site for an edge register near x [um $x]"
+}
+# The row segment that holds x, at the given count of row heights above
+# the core's south edge
+proc row_at {level x} {
+    set rows [$::block getRows]
+    set height [[[lindex $rows 0] getSite] getHeight]
+    set y [expr {[$::core yMin] + $level * $height}]
+    foreach row $rows {
+        set box [$row getBBox]
+        if {[$box yMin] == $y && [$box xMin] <= $x && [$box xMax] > $x} {
+            return $row
+        }
+    }
+    utl::error FLW 50 "no row at [um $y] um that holds x [um $x]"
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set occupied {}
+foreach inst [$block getInsts] {
+    if {[$inst isPlaced] && [[$inst getMaster] getName] ne "gemm_tile"} {
+        set box [$inst getBBox]
+        if {[$box yMin] < [$core yMin] + 40 * $dbu} {
+            lappend occupied [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+}
+set edge {}
+foreach inst [$block getInsts] {
+    # The database keeps the brackets of a register's name escaped.
+    if {[regexp {^u_scan_edge/(tile_scan_in|scan_out)\\?\[(\d+)\\?\]} [$inst getName] -> kind chain]} {
+        dict lappend edge $kind,$chain $inst
+    }
+}
+set edge_placed 0
+foreach port $tile_ports {
+    lassign $port chain row x
+    foreach {kind level} {tile_scan_in 0 scan_out 1} {
+        set matches [expr {[dict exists $edge $kind,$chain] ? [dict get $edge $kind,$chain] : {}}]
+        if {[llength $matches] != 1} {
+            utl::error FLW 47 "[llength $matches] instances for the edge register $kind\[$chain\]"
+        }
+        set inst [lindex $matches 0]
+        set row_inst [row_at [expr {4 + 2 * $row + $level}] [expr {round($x * $dbu)}]]
+        set row_box [$row_inst getBBox]
+        set width [[$inst getMaster] getWidth]
+        set left [free_x $row_box [expr {round($x * $dbu) - $width / 2}] $width $occupied]
+        $inst setOrient [$row_inst getOrient]
+        $inst setLocation $left [$row_box yMin]
+        $inst setPlacementStatus FIRM
+        lappend occupied [list $left [$row_box yMin] [expr {$left + $width}] [$row_box yMax]]
+        incr edge_placed
+    }
+}
+if {$edge_placed != 2 * $scan(block_chains)} {
+    utl::error FLW 48 "fixed $edge_placed edge registers, expected [expr {2 * $scan(block_chains)}]"
+}
+utl::info FLW 49 "$edge_placed edge registers fixed in the south strip"
 set own {}
 for {set chain $scan(first_port)} {$chain < $scan(first_port) + $scan(chains)} {incr chain} {
     lappend own [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
@@ -113,6 +197,18 @@ set step [expr {([um [$core xMax]] - [um [$core xMin]]) / [llength $own]}]
 set index 0
 foreach pair $own {
     set x [expr {[um [$core xMin]] + ($index + 0.5) * $step}]
+    # Clear of the tile chains' ports by 2 um at least
+    set moved 1
+    while {$moved} {
+        set moved 0
+        foreach port $tile_ports {
+            set other [lindex $port 2]
+            if {$x > $other - 2.5 && $x < $other + 2.5} {
+                set x [expr {$other + 2.5}]
+                set moved 1
+            }
+        }
+    }
     put_pin [lindex $pair 0] south $x
     put_pin [lindex $pair 1] south [expr {$x + 0.5}]
     incr index
