@@ -491,11 +491,17 @@ gated and free branches     balanced at the leaves after the tree: a leaf
                             register arrivals
 weak leaves                 a leaf driver whose registers see more than 45 ps
                             of slew at SS is upsized before balancing
-tiles                       an H-tree of their own in the channels (array
-                            middle, two halves, four 2 x 2 groups, a BUFx4
-                            beside each clock pin), delayed until the tile
+tiles                       an H-tree of their own in the vertical channels
+                            (a root, two halves, four 2 x 2 groups, a BUFx4
+                            beside each clock pin), each buffer halfway
+                            between the pins or buffers that it drives, so
+                            that every tile pin lies at about the same wire
+                            length from the root; delayed until the tile
                             pins lead the registers' mean by the tile's own
                             insertion delay (190 ps at SS)
+edge registers              the plain registers at both ends of each tile
+                            chain are fixed in the south strip beside their
+                            ports, among the top's own registers
 port registers              on leaves like every other register, so they sit
                             at the mean that the port budgets count from
 wires                       clock nets route on M4 to M7

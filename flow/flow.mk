@@ -132,7 +132,8 @@ $(eval $(call flow_stage,gemm_top,repair,repair.tcl,$(TOP)/7_stitch.odb,$(TOP)/8
 $(eval $(call flow_stage,gemm_top,detail_place,detail_place.tcl,$(TOP)/8_repair.odb,$(TOP)/9_place.odb,))
 $(eval $(call flow_stage,gemm_top,cts,cts.tcl,$(TOP)/9_place.odb,$(TOP)/10_cts.odb,routing|route|repair|cts,flow/clock_tree.tcl flow/scan_restitch.tcl))
 $(eval $(call flow_stage,gemm_top,global_route,global_route.tcl,$(TOP)/10_cts.odb,$(TOP)/11_global_route.odb,routing|route|repair|cts))
-$(eval $(call flow_stage,gemm_top,detail_route,detail_route.tcl,$(TOP)/11_global_route.odb,$(TOP)/12_route.odb,routing|route))
+$(eval $(call flow_stage,gemm_top,hold_mend,hold_mend.tcl,$(TOP)/11_global_route.odb,$(TOP)/11_hold_mend.odb,routing|route|cts|hold_mend))
+$(eval $(call flow_stage,gemm_top,detail_route,detail_route.tcl,$(TOP)/11_hold_mend.odb,$(TOP)/12_route.odb,routing|route))
 $(eval $(call flow_stage,gemm_top,eco,eco.tcl,$(TOP)/12_route.odb,$(TOP)/13_eco.odb,routing|route|repair|eco,flow/extract.tcl flow/eco_route.tcl))
 TOP_FINAL_FROM ?= 12_route
 $(eval $(call flow_stage,gemm_top,final,final.tcl,$(TOP)/$(TOP_FINAL_FROM).odb,$(TOP)/final.odb,))
@@ -140,7 +141,7 @@ $(eval $(call flow_stage,gemm_top,final,final.tcl,$(TOP)/$(TOP_FINAL_FROM).odb,$
 $(TOP)/2_floorplan.odb: $(TILE_VIEWS)/gemm_tile.lef $(TILE_VIEWS)/gemm_tile_slow.lib $(TILE_VIEWS)/gemm_tile_fast.lib
 
 .PHONY: top-synth top-floorplan top-scan top-pins top-pdn top-global-place \
-	top-stitch top-repair top-place top-cts top-global-route top-route top-eco top-final
+	top-stitch top-repair top-place top-cts top-global-route top-hold-mend top-route top-eco top-final
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-scan: $(TOP)/3_scan.odb
@@ -152,6 +153,7 @@ top-repair: $(TOP)/8_repair.odb
 top-place: $(TOP)/9_place.odb
 top-cts: $(TOP)/10_cts.odb
 top-global-route: $(TOP)/11_global_route.odb
+top-hold-mend: $(TOP)/11_hold_mend.odb
 top-route: $(TOP)/12_route.odb
 top-eco: $(TOP)/13_eco.odb
 top-final: $(TOP)/final.odb

@@ -96,6 +96,12 @@ set cts(balance_rounds)   8
 set cts(balance_buffer)   BUFx4_ASAP7_75t_L
 set cts(leaf_slew)        45    ;# ps at SS, so that the routed TT slew stays under 60
 
+# Hold mend after global routing (flow/hold_mend.tcl)
+set hold_mend(rounds)        4
+set hold_mend(per_pin)       6      ;# buffers at most in front of one pin
+set hold_mend(buffer)        BUFx2_ASAP7_75t_R
+set hold_mend(setup_reserve) 40     ;# ps of setup slack at SS that a pin must keep, two buffers' delay
+
 # Routing effort
 set route(adjustment)    {M2-M3 0.3 M4-M7 0.15}
 set route(end_iteration) 64

@@ -33,7 +33,23 @@ if {[catch {global_route -end_incremental -congestion_report_file $congestion} m
 }
 check_placement -verbose
 
+# Setup repair removes buffers and hold repair adds weak ones, so slew is
+# checked again on the new routes, with a second hold round after it. At
+# the top, the first round left ctl_clear to two tiles at 1.3 ns of slew,
+# and nine scan inputs 16 ps short of hold.
 estimate_parasitics -global_routing
+if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+    global_route -start_incremental
+    repair_design -slew_margin $repair(design_margin) -cap_margin $repair(design_margin) {*}$wire_limit
+    repair_timing -hold -hold_margin $cts(hold_margin)
+    detailed_placement
+    if {[catch {global_route -end_incremental -congestion_report_file $congestion} message]} {
+        utl::warn FLW 67 "incremental global routing stopped ($message); routing every net again"
+        global_route -congestion_report_file $congestion -verbose
+    }
+    check_placement -verbose
+    estimate_parasitics -global_routing
+}
 report_stage global_route
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
     > [file join $reports global_route_electrical.rpt]
