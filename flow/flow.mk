@@ -221,6 +221,7 @@ $(TILE_VIEWS)/gemm_tile_%.lib: $(TILE_VIEW_SOURCE) $(FLOW_BUILD)/gemm_tile/stamp
 	> $(@:.lib=.log) 2>&1 || { tail -20 $(@:.lib=.log); exit 1; }
 
 $(TILE_VIEWS)/gemm_tile.lef: $(TILE_VIEWS)/gemm_tile_slow.lib
+	@test -f $@
 
 # Top views for the integration, from the routed top
 TOP_VIEWS = $(TOP)/views
@@ -240,6 +241,7 @@ $(TOP_VIEWS)/gemm_top_%.lib: $(TOP)/final.odb $(FLOW_BUILD)/gemm_top/stamps/view
 	> $(@:.lib=.log) 2>&1 || { tail -20 $(@:.lib=.log); exit 1; }
 
 $(TOP_VIEWS)/gemm_top.lef: $(TOP_VIEWS)/gemm_top_slow.lib
+	@test -f $@
 
 # Hand-off
 # Each level's GDS, netlist, LEF, Liberty at SS, TT and FF, SPEF at each
