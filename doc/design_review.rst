@@ -149,7 +149,10 @@ in ``design.json`` (``test=NAME``), and model checks as ``make model``.
        of the arrivals after the tree, and scan chains reordered by clock leaf,
        since most hold buffers sat on shift paths.
      - ``top-cts-trial-03`` (spread and hold buffers on the placed ``top-
-       route-02`` database); ``top-route-03``
+       route-02`` database); ``top-route-03``; ``top-route-04``, where the
+       tree stage left 649.5 to 686.6 ps but the routed registers spread
+       from 568 to 680 ps at SS and the tiles' tree came out 90 ps faster
+       (open)
    * - 17
      - ``rst_n`` enters at the middle of the south edge unregistered and
        reaches ``op_ready`` with -79.3 ps.
@@ -165,11 +168,13 @@ in ``design.json`` (``test=NAME``), and model checks as ``make model``.
        -37.0 ps).
      - moderate
      - A plain register at each end of every tile chain at the top's edge, left
-       plain by the scan swap.
+       plain by the scan swap. The chains' ports are on the south edge, and
+       the registers are fixed beside them among the south strip's own
+       registers.
      - ``make scan-shift-top`` (tile chains two flops longer); ``top-route-03``
-       timing, where the scan ports pass setup but the registers in the
-       array's corners are clocked late and miss hold, port skew and clock
-       slew (open)
+       timing, where the registers in the array's corners were clocked late;
+       ``top-route-04``, where setup passes and the edge registers still
+       miss hold from the tiles' early clock (open)
    * - 19
      - The operand port's pin registers sit earlier in the tree than the
        registers' mean (28 ``op_data`` endpoints, -37.2 ps), and port skew
@@ -192,8 +197,10 @@ in ``design.json`` (``test=NAME``), and model checks as ``make model``.
      - moderate
      - Repair limits top nets to 100 um, since routed nets detour round the
        tiles, and weak clock leaves are upsized before balancing.
-     - ``top-route-03`` electrical (3 slews at 352 ps, open) and clocks
-       (the operand port passes; the edge registers of case 18 miss)
+     - ``top-route-03`` electrical (3 slews at 352 ps) and clocks (the
+       operand port passes; the edge registers of case 18 miss);
+       ``top-route-04`` electrical passes with 25% of the limits kept in
+       repair and a second slew round after global routing
    * - 22
      - Flat timing read 26 ps worse than sign-off through the views and -6.1 ps
        of hold inside a tile at FF.
@@ -202,8 +209,10 @@ in ``design.json`` (``test=NAME``), and model checks as ``make model``.
        18 removes. Tile inputs now have a 20 ps hold budget, which the top's
        balanced tree delivers and flat timing checks.
      - ``make flat-timing`` on ``top-route-03``: setup agrees within 13 ps,
-       but tile chain inputs miss the 20 ps budget between tiles (-12.3 ps
-       at FF, open)
+       but tile chain inputs miss hold by 12.3 ps at FF, where a tile's clock
+       pin came 88 ps after its neighbour's. On ``top-route-04``, with the
+       tiles' tree balanced, hold inside the tiles passes (+6.9 ps at FF,
+       +22.6 ps at SS)
    * - 23
      - The ECO stages don't work: the tile's stopped on DRT-1231 and the top's
        had never run.
