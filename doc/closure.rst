@@ -6,9 +6,8 @@ routed tile that sign-off passed. Its timing is set by the accumulate loop
 between the register file and the four lanes, which the requirements name
 as the tile's known risk. At the top the known risk is the operand stream,
 whose 256 bits arrive with 35% of a period left and must reach all 16
-tiles. Every tile figure here is from ``tile-route-02``. The top is being
-rebuilt on the current flow, so its sections only say what will stand
-there.
+tiles. Every tile figure here is from ``tile-route-02``, and every top
+figure from ``top-route-04``, which has not passed sign-off.
 
 Tile
 ----
@@ -320,46 +319,163 @@ left it at 4,040.0 um2.
 Top
 ---
 
-The top is being rebuilt as ``top-route-03`` on the current flow, the
-current RTL and the tile of ``tile-route-02``. That run is still in
-progress and has not been signed off, so no top figure stands here yet.
-``top-route-02`` ran on an earlier flow and RTL, and its figures are in its
-run record (*Top rebuilt from the committed flow*).
+The top has not passed sign-off. Its figures here come from
+``top-route-04`` (flow at commit ``d83280f``), whose whole sign-off run
+passes setup at every corner and misses hold and port skew, as
+``runs/top-route-04.rst`` says. They show where the top stands, and
+they will move once the tiles' lead on the registers is set on routed
+parasitics.
 
 Operand fan-out
 ~~~~~~~~~~~~~~~
 
 An operand beat passes the pin flops, the router register and a trunk
 register before it lands in a tile's input register, four stages from the
-west edge to every tile. This section will give, from the sign-off run of
-``top-route-03``, the worst setup and hold of each of those stages at SS,
-TT and FF, the path to the farthest tile, the stage count that ``make
-targets-top`` finds, and the clock arrival of the operand pin registers
-against the mean that the 765 ps budget outside counts from. It has not
-been measured on this flow yet.
+west edge to every tile (``make targets-top``: the farthest tile,
+``u_tile_0_3``, is 561.3 um from the port). The worst path of each stage
+in func on ``top-route-04`` (slack in ps):
+
+=====================================  ========  ========  ========  =======
+Stage                                  SS setup  TT setup  FF setup  FF hold
+=====================================  ========  ========  ========  =======
+``op_data`` port to pin flop           +15.5     +136.2    +197.9    -37.0
+pin flop to router register            +685.0    +810.3    +882.5    +7.2
+router register to trunk register      +810.5    +915.0    +974.9    +0.8
+trunk register to tile pin             +33.0     +285.5    +431.9    +64.5
+=====================================  ========  ========  ========  =======
+
+The trunk stage carries the distance. Its worst path at SS runs from
+``u_operand_trunk/g_column[3].column_data[22]`` to ``u_tile_0_3``'s
+``col_data[22]`` through 15 buffers, 821.4 ps from clock pin to tile pin,
+the longest net 97.2 um, since repair holds every net of the top to
+100 um. The tile captures 193 ps later than its pin in the view, which
+gives the stage its room. The middle stages are short and have most of a
+period to spare.
+
+The port stage is the tight one. The core's side has 765 ps after the
+registers' mean, which leaves 411 ps inside, less 35 ps of setup
+uncertainty and the flop's setup. The worst ``op_data`` input at SS,
+``op_data[152]``, takes 211.7 ps from the pin to its flop's D through 7
+hold buffers and has +15.5 ps. The same inputs need hold at FF, where the
+input counts from a reference register near the mean with no common clock
+path to credit, so the 5% derates count in full on both sides. The pin
+flops themselves sit 27.5 ps before the mean at SS (575.3 to 630.2 ps
+against 631.4 ps), which costs setup nothing but makes hold harder, and
+``op_data[21]`` misses hold by 37.0 ps at FF with 2 hold buffers, because
+setup leaves no room for more.
 
 Clock tree
 ~~~~~~~~~~
 
-This section will give the top's insertion and the spread of its own
-registers at SS and FF, by how much the tile clock pins lead them against
-the tile's insertion above, the port-register skew, the clock-pin slew at
-TT and the hold buffers that repair adds. None of it has been measured on
-this flow yet.
+The top's tree has three parts: the tree builder's tree for the 10,614
+registers and 115 clock gates, balanced at the leaves after the tree, an
+H-tree of the project's own for the 16 tile clock pins, delayed until the
+pins lead the registers' mean by the tile's insertion, and nothing else on
+the clock (*Blairmore-GEMM specification*, Clock plan). Routed, it holds
+4,416 clock buffers and inverters and 623 dummy loads. Our OpenSTA
+sessions, one corner each, on the final database and SPEF of
+``top-route-04`` (ps):
+
+======  ======  ==============  ==============  ==============  ============
+Corner  Mean    Least to most   5th to 95th     Tile pins       Lead on mean
+======  ======  ==============  ==============  ==============  ============
+SS      631.4   568.1 to 680.5  583.1 to 658.3  381.9 to 427.9  232.2
+TT      492.2   453.9 to 548.8  465.7 to 515.1  297.8 to 340.9  178.0
+FF      414.1   386.6 to 476.9  397.7 to 434.2  251.9 to 292.1  146.9
+======  ======  ==============  ==============  ==============  ============
+
+The tile's own insertion in its view is 193.1 ps at SS, 143.7 ps at TT and
+115.6 ps at FF, so the tile pins lead by 31 to 39 ps too much. After the
+tree stage, on placement parasitics, the registers arrived at 649.5 to
+686.6 ps and the tile pins at 485.3 to 490.4 ps (a lead of 179 ps).
+Routing sped the tiles' tree, whose buffers drive wires of about 100 um,
+by about 90 ps, and the registers' by about 35 ps, and opened the
+registers' spread from 37 to 112 ps. That is the top's hold problem.
+
+The 520 port registers lie within 56.1 ps of the mean at SS, 56.5 ps at
+TT and 62.8 ps at FF, where five edge registers behind ``scan_in`` pass
+the 58.8 ps that sign-off allows. The worst clock-pin slew is 55.9 ps at
+TT, on a drain collector register, against 60 ps. The routed top holds
+6,975 hold buffers, 509.4 um2. The stages' reports count 5,206 inserted
+at the tree stage and 727 at global routing, and where the other 1,042
+came from was not traced. Of their strings, 2,032
+end in other logic, 2,025 at a flop's D pin, 1,496 at a scan input and
+1,108 at an input port's buffer.
 
 Static IR drop
 ~~~~~~~~~~~~~~
 
-The maps of both rails will be drawn with ``make ir-maps`` from the ir
-check of the top's sign-off run, on the same scale as the tile's, and held
-to the top's 2.2%. The top's run on this flow has not reached sign-off yet.
+Sign-off solves each rail of the top with every instance's TT power on the
+workload, the tiles' included, fed at the 165 bump points that
+``signoff/gemm_top.toml`` lists. On ``top-route-04`` the worst drop is
+6.79 mV on VDD (0.97%) and 5.90 mV on VSS (0.84%), against the top's 2.2%.
+Both lie at (255.5, 65.6) um, at a long-wire clock buffer in the vertical
+channel between tile columns 1 and 2. With the tile's 0.17% and 0.18%,
+each rail stays under 1.2% of the 3% that the specification gives it.
+
+.. figure:: ../runs/top-route-04-ir-VDD.png
+   :width: 45%
+
+   Static IR drop on VDD, ``top-route-04``
+
+.. figure:: ../runs/top-route-04-ir-VSS.png
+   :width: 45%
+
+   Static IR drop on VSS, ``top-route-04``
 
 Power and area
 ~~~~~~~~~~~~~~
 
-This section will give the top's power at TT on the workload, split between
-the 16 tiles and the top's own cells, and the top's own cell area by unit
-with its utilization. Neither has been measured on this flow yet.
+Sign-off reads the power at TT on the bench's workload (1,642.9 ns at
+850 MHz) with the extracted parasitics. On ``top-route-04`` the top uses
+101.76 mW, of which the 16 tiles take 87.92 mW (86.4%) and the top's own
+cells 13.84 mW:
+
+===============================  ======  =====
+Group                            mW      Share
+===============================  ======  =====
+16 tiles                         87.922  86.4%
+clock network, top               3.932   3.9%
+sequential, top                  3.653   3.6%
+combinational, top               6.257   6.1%
+===============================  ======  =====
+
+The top's own 13.84 mW splits into 8.15 mW internal, 5.48 mW switching and
+0.21 mW leakage, which is part of each group above. Each tile counts with
+the power of its own sign-off run (5.50 mW on the same workload).
+
+The die is 464.832 x 422.550 um (196,414.8 um2, goal at most 200,500),
+1.1001 to 1, with channels of 11.874 to 11.922 um. The 16 tiles take
+120,187.0 um2, 62.4% of the core, and the top's own 67,308 cells
+9,830.0 um2. Cell area by unit on the routed ``top-route-04``, taps, fill
+and decap left out:
+
+==========================================  ======  =======  =====  =====
+Unit                                        Cells   um2      Share  SLVT
+==========================================  ======  =======  =====  =====
+checksum lanes (2)                          25,364  3,878.0  39.5%  28.0%
+drain collector                             7,306   1,700.8  17.3%  12.6%
+tolerance comparator                        7,482   869.3    8.8%   21.7%
+expected sums                               3,632   506.0    5.1%   47.8%
+operand port                                1,666   279.4    2.8%   16.8%
+operand router                              1,170   174.1    1.8%   44.5%
+operand trunk                               595     130.4    1.3%   4.2%
+recompute sequencer                         454     67.8     0.7%   19.8%
+scan edge registers                         128     23.8     0.2%   50.0%
+status port                                 111     22.7     0.2%   5.4%
+reset pipeline                              14      3.1      0.0%   50.0%
+clock tree                                  5,022   720.8    7.3%   4.0%
+hold buffers                                6,975   509.4    5.2%   1.5%
+repair buffers                              5,839   829.9    8.4%   1.0%
+port buffers                                485     35.4     0.4%   0.6%
+scan enable buffers                         546     56.2     0.6%   0.0%
+ties at tile pins                           512     22.4     0.2%   0.0%
+other                                       7       0.4      0.0%   14.3%
+total                                       67,308  9,830.0  100%   18.9%
+==========================================  ======  =======  =====  =====
+
+SLVT cells are 18.9% of the top's own cells (limit 35%). The top's
+utilization, its own cells, taps and tiles over the core, is 67.8%.
 
 What was run
 ------------
@@ -387,4 +503,13 @@ The tile's figures come from four sources, all on ``tile-route-02``
   for the power by unit.
 
 The shift mode was not timed again here, and its sign-off figures are in
-the run record of ``tile-route-02``. Nothing was run at the top.
+the run record of ``tile-route-02``.
+
+The top's figures come from ``top-route-04`` (commit ``d83280f``): its
+whole sign-off run (IR drop, power, port skew and the figures that the
+record names), ``make targets-top``, and our own OpenSTA sessions on
+``build/flow/gemm_top/final.odb`` and ``final.spef``, one corner a
+session, in func, with the tile's Liberty view of that corner for each
+tile. Their mean register arrivals and port skew at FF agree with
+sign-off's. The area by unit groups the cells of the routed database by
+instance name, as for the tile. The top's power was not split by unit.

@@ -148,3 +148,13 @@ Overflow and DRC apply to routed runs only.
      - 0
      - 0 router markers
      - 66,270.9 (flow, with the tiles)
+   * - top-route-04
+     - d83280f
+     - gemm_top
+     - GDS; whole sign-off run, open on hold and port skew
+     - +0.8 (sign-off, SS)
+     - 0
+     - -30.6 (sign-off, SS); -49.7 (FF)
+     - 0
+     - 0 router markers; DRC 0
+     - 66,270.9 (flow, with the tiles)

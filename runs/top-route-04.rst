@@ -157,3 +157,95 @@ insertion (193 ps at SS, 116 ps at FF in the tile's views), and every path
 from a tile into the top's registers loses that much hold. The drain
 collector, the edge registers behind ``scan_out`` and the checksum lanes'
 inputs from the tiles hold most of the misses below.
+
+Sign-off
+--------
+
+``signoff run signoff/gemm_top.toml -j 12 --record`` on this database, with
+the views of ``make views-top`` in place. Before the run, the clocks and
+electrical rows of ``top-route-03`` were taken out of ``signoff/pending``,
+since this build was meant to fix both, and the slack row was written from
+the flow's final figures:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 542 s
+   OPEN  slack        24 of 30 items passed, 724 s
+           fail hold/func/SS: -0.030635 ns (at least 0), op_kind[1] to u_operand_port/pin_kind[1]$_DFF_P_/D; 188 of 24092 endpoints miss, by 1.344 ns in all
+           fail hold/func/TT: -0.029443 ns (at least 0), u_tile_3_0/chain_out_data[47] to u_drain_collector/g_column[0].g_stage[0].data[47]$_DFF_P_/D; 527 of 24092 endpoints miss, by 6.552 ns in all
+           fail hold/func/FF: -0.049731 ns (at least 0), u_tile_3_0/scan_out[0] to u_scan_edge/scan_out[24]$_DFF_P_/D; 680 of 24092 endpoints miss, by 15.59 ns in all
+   FAIL  clocks       9 of 10 items passed, 1340 s
+           fail port_skew/func/FF/clk: 0.062807 ns (at most 0.0588), u_scan_edge/tile_scan_in[18]$_DFF_P_/CLK at 0.4769, mean 0.4141; 5 of 520 port registers over
+   PASS  lvs          7 of 7 items passed, 1792 s
+   PASS  ir           2 of 2 items passed, 1815 s
+   PASS  routing      6 of 6 items passed, 1915 s
+   PASS  drc          3 of 3 items passed, 4703 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF FAIL gemm_top (not signed off): 28 passed; failed: clocks; open: slack; not applicable: frozen, antenna, faults, record
+
+The run took 80 minutes, the DRC deck 4,703 s of them on 405 of the die's
+2,021 windows. Power on the workload is 101.8 mW at TT, and the recorded
+figures are in ``runs/signoff.csv``. Shift fails hold with the same figures. Setup passes in both modes at
+every corner, and so do the clock-pin slew and the three drain-collector
+nets that failed slew in ``top-route-03``. The clocks row is back in
+``signoff/pending`` with its figure.
+
+Static IR drop is 6.79 mV on VDD (0.97%) and 5.90 mV on VSS (0.84%),
+against 2.2%, both worst at (255.5, 65.6) um beside the long-wire clock
+buffer ``wire12257`` in the vertical channel between tile columns 1 and 2
+(``runs/top-route-04-ir-VDD.png``, ``-VSS.png``).
+
+==========================  ====================  ====================
+Figure                      ``top-route-03``      this run
+==========================  ====================  ====================
+setup, func SS              -12.6 ps (5)          +0.8 ps
+hold, func SS / TT / FF     +5.0 / +2.4 /         -30.6 / -29.4 /
+                            -18.9 ps (47)         -49.7 ps (680)
+slew misses, SS             3 (352 ps)            0
+port skew                   63.9 ps (SS)          62.8 ps (FF)
+clock-pin slew, TT          105.5 ps (10 pins)    55.8 ps, pass
+IR drop VDD / VSS           0.96% / 0.97%         0.97% / 0.84%
+hold buffers, tree + GRT    5,104 + 3,172         5,206 + 727
+==========================  ====================  ====================
+
+Flat timing
+-----------
+
+``make flat-timing`` on this database and ``tile-route-02``'s netlist and
+SPEF under every copy:
+
+=====================  =============  =============  ==============
+Mode, corner           setup WNS      hold WNS       hold in tiles
+=====================  =============  =============  ==============
+func, SS               -0.5 ps        -67.0 ps       +22.6 ps
+func, FF               +179.1 ps      -58.5 ps       +6.9 ps
+shift, SS              +5,406.1 ps    -36.1 ps       +30.0 ps
+shift, FF              +5,634.3 ps    -58.5 ps       +8.4 ps
+=====================  =============  =============  ==============
+
+Every loaded net is annotated. Hold inside the tiles now passes at both
+corners (it was -12.3 ps at FF), so the balanced tiles' tree fixed the
+chain inputs. Outside the tiles, flat timing reads the same two groups as
+sign-off: tile outputs into the top's registers (``u_tile_2_1``'s chain
+output into ``u_scan_edge/scan_out[19]``, -58.5 ps at FF) and the operand
+inputs into their pin flops (``op_kind[0]``, -67.0 ps at SS).
+
+Other checks
+------------
+
+``make targets-top`` passes all seven targets (SLVT 18.9% of 67,308
+cells). ``make gatesim-flat`` passes on this database's final netlist with
+``tile-route-02``'s in all 16 places: 60 runs, 0 failed, 315 complete
+cases with 144,640 drain beats and 8,130 status words compared, 1,175 s of
+runs in 589 s on 2 jobs. ``make scan-shift-top`` on the final netlists shifts all 38 chains (``scan-shift: PASS, 38 chains``).
+
+What next
+---------
+
+The tiles' lead has to be set on routed parasitics. The delay chain ahead
+of the tiles' root can be sized after global routing, when both trees'
+wires are known, or mended on the routed top by an ECO that adds delay
+buffers there and reroutes three nets, and the register leaves balanced
+again on the same parasitics. The scan and operand inputs need their pin
+flops at the registers' mean, since their window leaves no room for hold
+buffers.
