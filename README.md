@@ -48,8 +48,13 @@ registers against the tiles' clock pins on placement parasitics, and
 once routed the tiles' tree comes out about 90 ps faster and the
 registers' about 35 ps faster, so the tiles lead the top's registers by
 35 to 45 ps more than their own insertion, and every path from a tile
-into the top's registers loses that much hold. DRC (405 of the 2,021 windows, 0 violations) passes too. The run's verdict is SIGNOFF FAIL: 28 checks passed, slack is open under its pending row, and clocks failed, since its row had been taken out before the run in the hope that the edge registers' move would pass it; it is back in `signoff/pending`.
-`signoff/pending` lists each miss with its figure.
+into the top's registers loses that much hold. DRC passes too (405 of the
+2,021 windows, 0 violations). The run's verdict is SIGNOFF FAIL with 28
+checks passed. Slack is open under its pending row. Clocks failed, because
+its row had been taken out before the run in the hope that the edge
+registers' move would pass it, and the row is back. `signoff/pending`
+lists each miss with its figure, and the figures in this README come from
+commit `4a99fd4` and the runs it names.
 
 `make handoff` writes each level's views for integration into
 `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlist, and the SPEF
