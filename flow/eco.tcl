@@ -83,6 +83,12 @@ set connections_before [net_connections $block]
 # other net keeps its extraction. The incremental global route starts only
 # afterwards, because it would switch the resizer to global-route estimates.
 est::set_parasitics_src placement
+if {[info exists eco(tile_lead)]} {
+    # The top: the tiles' lead and the port registers' leaves first
+    source [file join $scripts eco_clock.tcl]
+    eco_clock
+    report_stage eco_clock
+}
 repair_design -slew_margin $repair(design_margin) -cap_margin $repair(design_margin)
 repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100
 repair_timing -hold -hold_margin $eco(hold_target)

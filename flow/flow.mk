@@ -134,7 +134,7 @@ $(eval $(call flow_stage,gemm_top,cts,cts.tcl,$(TOP)/9_place.odb,$(TOP)/10_cts.o
 $(eval $(call flow_stage,gemm_top,global_route,global_route.tcl,$(TOP)/10_cts.odb,$(TOP)/11_global_route.odb,routing|route|repair|cts))
 $(eval $(call flow_stage,gemm_top,hold_mend,hold_mend.tcl,$(TOP)/11_global_route.odb,$(TOP)/11_hold_mend.odb,routing|route|cts|hold_mend))
 $(eval $(call flow_stage,gemm_top,detail_route,detail_route.tcl,$(TOP)/11_hold_mend.odb,$(TOP)/12_route.odb,routing|route))
-$(eval $(call flow_stage,gemm_top,eco,eco.tcl,$(TOP)/12_route.odb,$(TOP)/13_eco.odb,routing|route|repair|eco,flow/extract.tcl flow/eco_route.tcl))
+$(eval $(call flow_stage,gemm_top,eco,eco.tcl,$(TOP)/12_route.odb,$(TOP)/13_eco.odb,routing|route|repair|eco|cts,flow/extract.tcl flow/eco_route.tcl flow/eco_clock.tcl flow/clock_tree.tcl))
 TOP_FINAL_FROM ?= 12_route
 $(eval $(call flow_stage,gemm_top,final,final.tcl,$(TOP)/$(TOP_FINAL_FROM).odb,$(TOP)/final.odb,))
 

@@ -110,6 +110,23 @@ set route(end_iteration) 64
 set eco(hold_target)    10    ;# ps of hold slack that the ECO aims at
 set eco(setup_margin)   0
 set eco(route_attempts) 4     ;# detailed routes, each after a pin without access (DRT-1231)
+# Clock corrections ahead of the data repair (flow/eco_clock.tcl)
+set eco(tile_lead)         200   ;# ps at SS, late: cts(tile_lead) with the SDC's 5% derate
+set eco(tile_root)         tile_clkbuf_root
+set eco(tile_clock_pin)    $cts(tile_clock_pin)
+set eco(tile_delay_buffer) $cts(delay_buffer)
+set eco(tile_step)         20    ;# ps, about one delay buffer at SS
+set eco(tile_steps)        4     ;# at most
+set eco(port_skip)         {clk scan_en}
+# Port registers move when they are more than port_late ps after the
+# registers' mean at SS (late arrivals), which costs their input paths hold,
+# or port_early before it. Sign-off allows 58.8 ps either side at every
+# corner; the late edge registers read 45 ps at SS and 63 at FF.
+set eco(port_late)         35
+set eco(port_early)        55
+set eco(port_reach)        60    ;# um from the registers to the net that feeds their new leaf
+set eco(port_buffer)       BUFx4_ASAP7_75t_L
+set eco(port_buffer_delay) 35    ;# ps at SS, the new leaf's buffer and its wire
 
 # Targets
 set target(aspect)        {1.1 0.01}    ;# die width over height, and its tolerance
