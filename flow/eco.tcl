@@ -161,19 +161,19 @@ while 1 {
     set ::env(FLOW_IN) $placed
     if {![catch {exec openroad -exit -no_init -threads [ord::thread_count] \
             [file join $scripts eco_route.tcl] > $log 2>@1}]} break
-    set pins {}
+    set stuck_pins {}
     foreach {match pin} [regexp -all -inline \
             {DRT-1231\] Pin (\S+) does not have access point} [read_log $log]] {
-        lappend pins $pin
+        lappend stuck_pins $pin
     }
-    if {$pins eq {}} {
+    if {$stuck_pins eq {}} {
         utl::error FLW 70 "ECO detailed route failed, see $log"
     }
     if {$attempt >= $eco(route_attempts)} {
         utl::error FLW 71 "ECO detailed route: pins without access point after $attempt attempts"
     }
     set more {}
-    foreach pin [lsort -unique $pins] {
+    foreach pin [lsort -unique $stuck_pins] {
         set net [[$block findITerm $pin] getNet]
         if {[dict exists $nets [$net getName]]} {
             utl::error FLW 73 "ECO detailed route: $pin has no access point on a net that was routed again"

@@ -114,9 +114,8 @@ $(eval $(call flow_stage,gemm_tile,cts,cts.tcl,$(TILE)/9_place.odb,$(TILE)/10_ct
 $(eval $(call flow_stage,gemm_tile,global_route,global_route.tcl,$(TILE)/10_cts.odb,$(TILE)/11_global_route.odb,routing|route|repair|cts))
 $(eval $(call flow_stage,gemm_tile,detail_route,detail_route.tcl,$(TILE)/11_global_route.odb,$(TILE)/12_route.odb,routing|route))
 $(eval $(call flow_stage,gemm_tile,eco,eco.tcl,$(TILE)/12_route.odb,$(TILE)/13_eco.odb,routing|route|repair|eco,flow/extract.tcl flow/eco_route.tcl))
-# The final stage reads the detailed route unless FINAL_FROM names the ECO
-# (TILE_FINAL_FROM=13_eco, TOP_FINAL_FROM=13_eco), so make tile-eco and
-# make top-eco run on demand.
+# The tile's final stage reads its detailed route unless TILE_FINAL_FROM
+# names the ECO (TILE_FINAL_FROM=13_eco), so make tile-eco runs on demand.
 TILE_FINAL_FROM ?= 12_route
 $(eval $(call flow_stage,gemm_tile,final,final.tcl,$(TILE)/$(TILE_FINAL_FROM).odb,$(TILE)/final.odb,))
 
@@ -135,7 +134,10 @@ $(eval $(call flow_stage,gemm_top,global_route,global_route.tcl,$(TOP)/10_cts.od
 $(eval $(call flow_stage,gemm_top,hold_mend,hold_mend.tcl,$(TOP)/11_global_route.odb,$(TOP)/11_hold_mend.odb,routing|route|cts|hold_mend))
 $(eval $(call flow_stage,gemm_top,detail_route,detail_route.tcl,$(TOP)/11_hold_mend.odb,$(TOP)/12_route.odb,routing|route))
 $(eval $(call flow_stage,gemm_top,eco,eco.tcl,$(TOP)/12_route.odb,$(TOP)/13_eco.odb,routing|route|repair|eco|cts,flow/extract.tcl flow/eco_route.tcl flow/eco_clock.tcl flow/clock_tree.tcl))
-TOP_FINAL_FROM ?= 12_route
+# The top's ECO is part of its build: it sets the tiles' lead and the late
+# port registers' leaves on the routed parasitics (flow/eco_clock.tcl), which
+# the tree stage can only estimate from placement.
+TOP_FINAL_FROM ?= 13_eco
 $(eval $(call flow_stage,gemm_top,final,final.tcl,$(TOP)/$(TOP_FINAL_FROM).odb,$(TOP)/final.odb,))
 
 $(TOP)/2_floorplan.odb: $(TILE_VIEWS)/gemm_tile.lef $(TILE_VIEWS)/gemm_tile_slow.lib $(TILE_VIEWS)/gemm_tile_fast.lib
