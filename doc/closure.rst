@@ -359,10 +359,17 @@ uncertainty and the flop's setup. The worst ``op_data`` input at SS,
 hold buffers and has +15.5 ps. The same inputs need hold at FF, where the
 input counts from a reference register near the mean with no common clock
 path to credit, so the 5% derates count in full on both sides. The pin
-flops themselves sit 27.5 ps before the mean at SS (575.3 to 630.2 ps
-against 631.4 ps), which costs setup nothing but makes hold harder, and
-``op_data[21]`` misses hold by 37.0 ps at FF with 2 hold buffers, because
-setup leaves no room for more.
+flops themselves sit up to 56 ps before the mean at SS (575.3 to 630.2 ps
+against 631.4 ps), which makes setup harder and hold easier, and
+``op_data[21]`` misses hold by 37.0 ps at FF with 2 hold buffers. At
+global routing the inputs under the hold margin had only 6.5 to 30.8 ps
+of setup, so the hold mend stage left them alone. Routed, they have more:
+our OpenSTA sessions on sign-off's parasitics of ``top-route-04`` give
+the 5 ``op_data`` inputs that miss hold at FF at least 258.8 ps of setup
+at FF, and the operand inputs that miss hold at SS (``op_kind``,
+``op_last``, ``op_valid`` and 3 ``op_data`` bits) at least 176.9 ps of
+setup at SS. So hold buffers fit on the routed
+top, and the top's ECO adds them.
 
 Clock tree
 ~~~~~~~~~~

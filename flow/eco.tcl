@@ -181,8 +181,30 @@ while 1 {
         utl::warn FLW 72 "ECO detailed route: $pin has no access point, net [$net getName] is routed again"
         dict set more [$net getName] $net
     }
+    # On the top the router stopped so on the scan input of an untouched
+    # scan flop in three attempts running, a different one each time, about
+    # 45 minutes into each. After the first such stop every net on a scan
+    # input is routed again.
+    if {[info exists eco(scan_input)]} {
+        foreach pin [lsort -unique $stuck_pins] {
+            if {[[[$block findITerm $pin] getMTerm] getName] ne $eco(scan_input)} continue
+            set scan_nets 0
+            foreach inst [$block getInsts] {
+                set iterm [$inst findITerm $eco(scan_input)]
+                if {$iterm eq "NULL"} continue
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getWire] eq "NULL" || [dict exists $more [$net getName]]} continue
+                dict set more [$net getName] $net
+                incr scan_nets
+            }
+            utl::warn FLW 74 "ECO detailed route: $scan_nets more nets on scan inputs are routed again"
+            break
+        }
+    }
     dict for {name net} $more {
-        odb::dbWire_destroy [$net getWire]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
         dict set nets $name $net
     }
     file rename -force $log ${out}_route_$attempt.log

@@ -110,6 +110,7 @@ set route(end_iteration) 64
 set eco(hold_target)    10    ;# ps of hold slack that the ECO aims at
 set eco(setup_margin)   0
 set eco(route_attempts) 4     ;# detailed routes, each after a pin without access (DRT-1231)
+set eco(scan_input)     SI    ;# after a DRT-1231 on a scan input, every scan input's net is routed again
 # Clock corrections ahead of the data repair (flow/eco_clock.tcl)
 set eco(tile_lead)         200   ;# ps at SS, late: cts(tile_lead) with the SDC's 5% derate
 set eco(tile_root)         tile_clkbuf_root
