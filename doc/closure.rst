@@ -369,7 +369,8 @@ the 5 ``op_data`` inputs that miss hold at FF at least 258.8 ps of setup
 at FF, and the operand inputs that miss hold at SS (``op_kind``,
 ``op_last``, ``op_valid`` and 3 ``op_data`` bits) at least 176.9 ps of
 setup at SS. So hold buffers fit on the routed
-top, and the top's ECO adds them.
+top, and the top's ECO adds them (``runs/top-route-05.rst``, not yet a
+result).
 
 Clock tree
 ~~~~~~~~~~

@@ -214,6 +214,15 @@ file delete $placed
 regexp {eco route: (\d+) violations} [read_log $log] -> markers
 puts "eco: detailed route in $attempt attempts, $markers violations"
 
+# Every net with a driver and a load has wires. The router leaves a net
+# that has no route guide unrouted without a word, and top-route-05 lost
+# the ECO's 474 new nets so.
+source [file join $scripts unrouted.tcl]
+set unrouted [unrouted_nets $::env(FLOW_OUT)]
+if {[llength $unrouted]} {
+    utl::error FLW 75 "ECO: [llength $unrouted] connected nets have no wires, first [lindex $unrouted 0]"
+}
+
 # Timing of the result
 extract $::env(FLOW_OUT) $out.spef
 report_stage eco_after

@@ -113,7 +113,7 @@ $(eval $(call flow_stage,gemm_tile,detail_place,detail_place.tcl,$(TILE)/8_repai
 $(eval $(call flow_stage,gemm_tile,cts,cts.tcl,$(TILE)/9_place.odb,$(TILE)/10_cts.odb,routing|route|repair|cts,flow/clock_tree.tcl flow/scan_restitch.tcl))
 $(eval $(call flow_stage,gemm_tile,global_route,global_route.tcl,$(TILE)/10_cts.odb,$(TILE)/11_global_route.odb,routing|route|repair|cts))
 $(eval $(call flow_stage,gemm_tile,detail_route,detail_route.tcl,$(TILE)/11_global_route.odb,$(TILE)/12_route.odb,routing|route))
-$(eval $(call flow_stage,gemm_tile,eco,eco.tcl,$(TILE)/12_route.odb,$(TILE)/13_eco.odb,routing|route|repair|eco,flow/extract.tcl flow/eco_route.tcl))
+$(eval $(call flow_stage,gemm_tile,eco,eco.tcl,$(TILE)/12_route.odb,$(TILE)/13_eco.odb,routing|route|repair|eco,flow/extract.tcl flow/eco_route.tcl flow/unrouted.tcl))
 # The tile's final stage reads its detailed route unless TILE_FINAL_FROM
 # names the ECO (TILE_FINAL_FROM=13_eco), so make tile-eco runs on demand.
 TILE_FINAL_FROM ?= 12_route
@@ -133,7 +133,7 @@ $(eval $(call flow_stage,gemm_top,cts,cts.tcl,$(TOP)/9_place.odb,$(TOP)/10_cts.o
 $(eval $(call flow_stage,gemm_top,global_route,global_route.tcl,$(TOP)/10_cts.odb,$(TOP)/11_global_route.odb,routing|route|repair|cts))
 $(eval $(call flow_stage,gemm_top,hold_mend,hold_mend.tcl,$(TOP)/11_global_route.odb,$(TOP)/11_hold_mend.odb,routing|route|cts|hold_mend))
 $(eval $(call flow_stage,gemm_top,detail_route,detail_route.tcl,$(TOP)/11_hold_mend.odb,$(TOP)/12_route.odb,routing|route))
-$(eval $(call flow_stage,gemm_top,eco,eco.tcl,$(TOP)/12_route.odb,$(TOP)/13_eco.odb,routing|route|repair|eco|cts,flow/extract.tcl flow/eco_route.tcl flow/eco_clock.tcl flow/clock_tree.tcl))
+$(eval $(call flow_stage,gemm_top,eco,eco.tcl,$(TOP)/12_route.odb,$(TOP)/13_eco.odb,routing|route|repair|eco|cts,flow/extract.tcl flow/eco_route.tcl flow/eco_clock.tcl flow/clock_tree.tcl flow/unrouted.tcl))
 # The top's ECO is part of its build: it sets the tiles' lead and the late
 # port registers' leaves on the routed parasitics (flow/eco_clock.tcl), which
 # the tree stage can only estimate from placement.

@@ -158,3 +158,13 @@ Overflow and DRC apply to routed runs only.
      - 0
      - 0 router markers; DRC 0
      - 66,270.9 (flow, with the tiles)
+   * - top-route-05
+     - ad6cb3a
+     - gemm_top
+     - ECO on top-route-04's routed database; routed clean in its fourth attempt but left the ECO's 474 new nets without wires, so not a result
+     - -2.1 (flow, SS and FF, open nets)
+     - -2.3 (flow, open nets)
+     - -7.8 (flow, open nets)
+     - --
+     - 0 router markers
+     - 66,270.9 (flow, with the tiles)

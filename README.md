@@ -56,6 +56,16 @@ registers' move would pass it, and the row is back. `signoff/pending`
 lists each miss with its figure, and the figures in this README come from
 commit `4a99fd4` and the runs it names.
 
+An ECO on `top-route-04`'s routed database, `top-route-05`
+(`runs/top-route-05.rst`), is not a result. Its new clock step moved 32
+late port registers onto new leaves and put two delay buffers ahead of the
+tiles' root, and hold repair added 786 buffers, all on the extracted
+parasitics. Its detailed route stopped three times with DRT-1231 on scan
+inputs of untouched flops and routed clean at the fourth attempt, but the
+474 nets that the ECO created had no route guide and were never routed.
+The ECO stage now stops on such nets. The figures above stay those of
+`top-route-04`.
+
 `make handoff` writes each level's views for integration into
 `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlist, and the SPEF
 and SDC of each corner and mode), from its final database and the SPEF of
@@ -103,17 +113,23 @@ Timing is sign-off's unless the run says otherwise. Bench figures are from
 
 - Hold at the top, at every corner, and port skew at FF. The tree stage
   sets the tiles' lead on the registers from placement parasitics, and
-  routing moves the two trees apart by some 55 ps at SS. The next step is
-  to set the tiles' delay chain after global routing, on its parasitics,
-  or by an ECO on the routed top, and to balance the register leaves
-  there too. The edge registers behind `scan_in` also sit on the south
-  strip's latest leaves. Hold repair cannot help the scan and operand
-  inputs, whose path must fit a window of a few tens of ps at every
-  corner: the hold mend stage found only 6.5 to 30.8 ps of setup on them.
+  routing moves the two trees apart by some 55 ps at SS. The top's ECO
+  now sets the tiles' lead and the late port registers' leaves on the
+  routed parasitics (`flow/eco_clock.tcl`) before hold repair. Routed,
+  the operand inputs that miss hold on `top-route-04` have at least
+  150 ps of setup at SS, so hold buffers fit there (the hold mend stage's
+  6.5 to 30.8 ps were global-route figures). The scan inputs into the edge
+  registers do not: they miss hold by up to 28.4 ps at FF and have only
+  29.6 ps of setup at SS, so their window rests on the edge registers'
+  clock.
+- The top's ECO (`top-route-05`) left its new nets unrouted: nets created
+  before `global_route -start_incremental` get no route guide from
+  `-end_incremental`, as a one-buffer trial on the tile showed. The next
+  run must give them guides (start the incremental route first, or run a
+  full global route after the edits) and route every scan input's net
+  again, which took 1 h 35 min of detailed routing here.
 - Hold buffers at the top: 5,206 at the tree and 727 at global routing in
   `top-route-04`, above the few thousand aimed at.
-- The top's ECO stage has repaired a routed top but not rerouted it,
-  since one detailed-route pass over the whole top takes over an hour.
 - `make signoff` has not been run from a fresh clone. Release 1.0 is not
   cut (`doc/release.rst`).
 - Mutants that survive at the top and that no test at the ports can reach:
