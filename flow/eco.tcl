@@ -149,6 +149,21 @@ puts "eco: $changed instances new or changed, $removed removed, [dict size $nets
 global_route -end_incremental
 global_connect
 
+# The router's session routes only nets with a route guide. A net that the
+# clock step or the repairs created before -start_incremental gets none
+# from -end_incremental (top-route-05: 474 such nets went unrouted), so the
+# stage stops here rather than after the detailed route.
+set unguided {}
+dict for {name net} $nets {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {![llength [$net getGuides]]} {
+        lappend unguided $name
+    }
+}
+if {[llength $unguided]} {
+    utl::error FLW 76 "ECO: [llength $unguided] of the nets to route have no route guide, first [lindex $unguided 0]"
+}
+
 # Detailed route in sessions of its own
 # A router pass that rips up an untouched net may find a pin of it without
 # an access point (DRT-1231) and stop. That net then loses its wires as

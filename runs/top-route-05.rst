@@ -176,7 +176,11 @@ inserted before it, none, with the pins connected again and with
 ``flow/unrouted.tcl`` now counts connected nets without wires, and the
 ECO stops when it finds any (FLW-0075). On this database it lists 474
 (``net20192`` first), and on ``top-route-04``'s routed database none,
-5 s each.
+5 s each. The stage also stops before the detailed route when a net that
+it is to route has no guide (FLW-0076): the same test, run by hand on
+this database with its unwired nets standing for the nets to route,
+names the same 474 nets, and on the one-buffer trial's database its one
+new net.
 
 Sign-off's slack check, in a partial run (``--only slack,clocks,electrical``)
 stopped before its clocks check ended, read the same open database: hold
