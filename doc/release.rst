@@ -55,5 +55,8 @@ What is open
   folder. The top's last build started from its pin stage on the
   floorplan and synthesis of the previous build, which the same commands
   give again (the floorplan was compared as DEF).
-- The top's ECO stage has repaired a routed top but not rerouted it,
-  since one detailed-route pass over the top takes over an hour.
+- The top's ECO stage has run on a routed top (``runs/top-route-05.rst``)
+  and routed clean at its fourth attempt, but the nets it created had no
+  route guide and stayed unrouted, so it gave no result. It now stops on
+  such nets.
+- Port skew at FF: 62.8 ps against 58.8 ps on ``top-route-04``.
