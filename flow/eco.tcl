@@ -81,7 +81,8 @@ set connections_before [net_connections $block]
 # Repair on the extracted parasitics
 # The resizer estimates the nets that it changes from placement, and every
 # other net keeps its extraction. The incremental global route starts only
-# afterwards, because it would switch the resizer to global-route estimates.
+# afterwards: started before the edits, it made repair_timing estimate
+# nets from global routes, and on the top that stopped with GRT-0703.
 est::set_parasitics_src placement
 if {[info exists eco(tile_lead)]} {
     # The top: the tiles' lead and the port registers' leaves first
@@ -151,23 +152,81 @@ global_connect
 
 # The router's session routes only nets with a route guide. A net that the
 # clock step or the repairs created before -start_incremental gets none
-# from -end_incremental (top-route-05: 474 such nets went unrouted), so the
-# stage stops here rather than after the detailed route.
-set unguided {}
-dict for {name net} $nets {
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    if {![llength [$net getGuides]]} {
-        lappend unguided $name
+# from -end_incremental (top-route-05: 474 such nets went unrouted). Each
+# such net is made anew, under its name and with its pins, inside a second
+# incremental global route, which routes a net created after its start
+# (a one-buffer trial on the tile: no guide, then 3). A net still without
+# a guide stops the stage here rather than after the detailed route.
+proc unguided_nets {nets} {
+    set unguided {}
+    dict for {name net} $nets {
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {![llength [$net getGuides]]} {
+            lappend unguided $name
+        }
     }
+    return $unguided
+}
+set unguided [unguided_nets $nets]
+if {[llength $unguided]} {
+    utl::info FLW 78 "ECO: [llength $unguided] nets without a route guide are made anew"
+    global_route -start_incremental
+    foreach name $unguided {
+        set old [dict get $nets $name]
+        set fresh [odb::dbNet_create $block ${name}_eco_anew]
+        $fresh setSigType [$old getSigType]
+        if {[$old getNonDefaultRule] ne "NULL"} {
+            $fresh setNonDefaultRule [$old getNonDefaultRule]
+        }
+        foreach term [$old getITerms] {
+            $term disconnect
+            $term connect $fresh
+        }
+        foreach term [$old getBTerms] {
+            $term disconnect
+            $term connect $fresh
+        }
+        odb::dbNet_destroy $old
+        $fresh rename $name
+        dict set nets $name $fresh
+    }
+    global_route -end_incremental
+    global_connect
+    set unguided [unguided_nets $nets]
 }
 if {[llength $unguided]} {
     utl::error FLW 76 "ECO: [llength $unguided] of the nets to route have no route guide, first [lindex $unguided 0]"
+}
+
+# Nets on scan inputs that are not yet to be routed, with wires
+proc scan_input_nets {block pin skip} {
+    set found {}
+    foreach inst [$block getInsts] {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getWire] eq "NULL" || [dict exists $skip [$net getName]]} continue
+        dict set found [$net getName] $net
+    }
+    return $found
 }
 
 # Detailed route in sessions of its own
 # A router pass that rips up an untouched net may find a pin of it without
 # an access point (DRT-1231) and stop. That net then loses its wires as
 # well, and the route starts again from this database.
+# Where the settings say so, every net on a scan input is routed again
+# from the first attempt: on the top, three attempts running stopped so
+# on scan inputs of untouched flops, and the fourth, with them all routed
+# again, routed clean (top-route-05).
+if {[info exists eco(scan_input_first)] && $eco(scan_input_first)} {
+    set more [scan_input_nets $block $eco(scan_input) $nets]
+    dict for {name net} $more {
+        odb::dbWire_destroy [$net getWire]
+        dict set nets $name $net
+    }
+    utl::info FLW 77 "ECO detailed route: [dict size $more] more nets on scan inputs are routed again"
+}
 set placed ${out}_placed.odb
 set log ${out}_route.log
 set attempt 1
@@ -203,16 +262,9 @@ while 1 {
     if {[info exists eco(scan_input)]} {
         foreach pin [lsort -unique $stuck_pins] {
             if {[[[$block findITerm $pin] getMTerm] getName] ne $eco(scan_input)} continue
-            set scan_nets 0
-            foreach inst [$block getInsts] {
-                set iterm [$inst findITerm $eco(scan_input)]
-                if {$iterm eq "NULL"} continue
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getWire] eq "NULL" || [dict exists $more [$net getName]]} continue
-                dict set more [$net getName] $net
-                incr scan_nets
-            }
-            utl::warn FLW 74 "ECO detailed route: $scan_nets more nets on scan inputs are routed again"
+            set scan [scan_input_nets $block $eco(scan_input) [dict merge $nets $more]]
+            set more [dict merge $more $scan]
+            utl::warn FLW 74 "ECO detailed route: [dict size $scan] more nets on scan inputs are routed again"
             break
         }
     }

@@ -111,6 +111,7 @@ set eco(hold_target)    10    ;# ps of hold slack that the ECO aims at
 set eco(setup_margin)   0
 set eco(route_attempts) 4     ;# detailed routes, each after a pin without access (DRT-1231)
 set eco(scan_input)     SI    ;# after a DRT-1231 on a scan input, every scan input's net is routed again
+set eco(scan_input_first) 1   ;# route every scan input's net again from the first attempt (top-route-05)
 # Clock corrections ahead of the data repair (flow/eco_clock.tcl)
 set eco(tile_lead)         200   ;# ps at SS, late: cts(tile_lead) with the SDC's 5% derate
 set eco(tile_root)         tile_clkbuf_root
