@@ -19,6 +19,17 @@ proc extract {database spef} {
     foreach corner {slow fast} {
         read_spef -corner $corner $spef
     }
+    read_sdc_again
+}
+
+# The port budgets count from the register nearest the mean clock arrival
+# (at_mean_arrival), chosen when the SDC is read. Read before the extracted
+# parasitics, as open_stage does, it was a register whose extracted arrival
+# lay about 20 ps from the mean, and top-route-06's ECO saw input hold
+# 19.6 ps better than sign-off did, so it left 28 input paths missing hold
+# at FF. The SDC is read again whenever the parasitics or the tree change.
+proc read_sdc_again {} {
+    read_sdc $::env(FLOW_SDC)
 }
 
 proc report_electrical {name} {
@@ -88,6 +99,7 @@ if {[info exists eco(tile_lead)]} {
     # The top: the tiles' lead and the port registers' leaves first
     source [file join $scripts eco_clock.tcl]
     eco_clock
+    read_sdc_again
     report_stage eco_clock
 }
 repair_design -slew_margin $repair(design_margin) -cap_margin $repair(design_margin)

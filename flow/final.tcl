@@ -24,6 +24,10 @@ write_spef $out.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $out.spef
 }
+# The port budgets' reference register is chosen when the SDC is read, so
+# it is read again on the extracted parasitics, as sign-off reads it
+# (top-route-06: input hold 19.6 ps apart otherwise).
+read_sdc $::env(FLOW_SDC)
 report_stage final
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
     > [file join $reports final_electrical.rpt]

@@ -33,7 +33,6 @@ read_verilog $::env(FLAT_TOP_NETLIST)
 link_design gemm_top
 set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
-read_sdc constraints/gemm_top.sdc
 
 # Parasitics, the tiles' under their instance paths
 read_spef $::env(FLAT_TOP_SPEF)
@@ -44,6 +43,13 @@ if {[llength $tiles] != 16} {
 foreach tile $tiles {
     read_spef -path [get_full_name $tile] $::env(FLAT_TILE_SPEF)
 }
+
+# Constraints after the parasitics: the port budgets count from the
+# register nearest the mean clock arrival, and that register is chosen when
+# the SDC is read. Read before the parasitics, it was one whose extracted
+# arrival lay about 20 ps from the mean, and input hold read 19.6 ps better
+# than sign-off's on top-route-06.
+read_sdc constraints/gemm_top.sdc
 
 set report_file $::env(FLAT_REPORT)
 set failures {}
