@@ -7,7 +7,8 @@ between the register file and the four lanes, which the requirements name
 as the tile's known risk. At the top the known risk is the operand stream,
 whose 256 bits arrive with 35% of a period left and must reach all 16
 tiles. Every tile figure here is from ``tile-route-02``, and every top
-figure from ``top-route-04``, which has not passed sign-off.
+figure from ``top-route-04`` unless it names ``top-route-06``, the ECO on
+``top-route-04``'s routed database. Neither top has passed sign-off.
 
 Tile
 ----
@@ -326,6 +327,13 @@ passes setup at every corner and misses hold and port skew, as
 they will move once the tiles' lead on the registers is set on routed
 parasitics.
 
+``top-route-06`` is the top's ECO on that routed database: it set the
+tiles' lead and moved 32 late port registers onto new leaves on the
+extracted parasitics, and added 786 hold buffers. Its whole sign-off run
+passes setup, the clocks check with port skew, IR drop, DRC and LVS, and
+misses hold only on input paths into pin registers (-11.8 ps at FF), as
+``runs/top-route-06.rst`` says.
+
 Operand fan-out
 ~~~~~~~~~~~~~~~
 
@@ -369,8 +377,10 @@ the 5 ``op_data`` inputs that miss hold at FF at least 258.8 ps of setup
 at FF, and the operand inputs that miss hold at SS (``op_kind``,
 ``op_last``, ``op_valid`` and 3 ``op_data`` bits) at least 176.9 ps of
 setup at SS. So hold buffers fit on the routed
-top, and the top's ECO adds them (``runs/top-route-05.rst``, not yet a
-result).
+top. The top's ECO (``top-route-06``) added hold buffers on its own view of
+these paths, which counted the input budgets from a register chosen
+before the extracted parasitics were read, about 20 ps from sign-off's,
+so 18 operand inputs still miss hold at FF, by up to 11.4 ps.
 
 Clock tree
 ~~~~~~~~~~

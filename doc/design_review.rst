@@ -223,7 +223,16 @@ in ``design.json`` (``test=NAME``), and model checks as ``make model``.
        late port registers' leaves. After a stop on a scan input every scan
        input's net is routed again, and the stage fails on connected nets
        without wires.
-     - Open. ``top-route-05`` ran ``make top-eco`` on ``top-route-04``: three
+     - ``top-route-05`` ran ``make top-eco`` on ``top-route-04``: three
        attempts stopped on DRT-1231 at scan inputs, the fourth routed clean,
        but the 474 nets that the ECO created had no route guide and stayed
-       unrouted, so it is no result (``runs/top-route-05.rst``)
+       unrouted, so it is no result (``runs/top-route-05.rst``). The stage
+       now makes such nets anew inside a second incremental global route.
+       ``top-route-06`` on the same database routed every net (0 violations,
+       no connected net without wires), took hold from -49.7 to -11.8 ps at
+       FF and port skew under its limit, and its whole sign-off run passes
+       everything but hold on 28 input paths (``runs/top-route-06.rst``).
+       The tile's ECO ran on ``tile-route-01`` (``runs/eco-trial-01.rst``).
+       Open: the top's took 1 h 52 min of routing, and its detailed route
+       was finished by hand from the stage's saved database after the
+       machine's memory killer stopped the router's first session

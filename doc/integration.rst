@@ -291,16 +291,16 @@ Power figures and known limitations
 
 Sign-off measures power at TT and 850 MHz with the activity of the bench's
 sustained workload, which runs at 256 MACs a cycle. A tile uses 5.50 mW
-(``tile-route-02``), and the whole block 101.76 mW, 87.92 mW of it in the 16
-tiles (``top-route-04``).
+(``tile-route-02``), and the whole block 101.86 mW, 87.92 mW of it in the 16
+tiles (``top-route-06``).
 
-The top is not signed off. On ``top-route-04`` it misses hold by up to
-30.6 ps at SS and 49.7 ps at FF, on paths from the tiles into the top's
-registers and from the operand and scan inputs into their pin flops, and
-port skew at FF by 4 ps on five scan edge registers. Setup passes at every
-corner. Until a signed-off release, the views of ``gemm_top`` carry those
-misses, and an integration that relies on the input ports' hold should
-add margin on the core's side (*Blairmore-GEMM release 1.0*).
+The top is not signed off. On ``top-route-06`` it misses hold by up to
+5.3 ps at SS, 7.4 ps at TT and 11.8 ps at FF, only on paths from the
+operand and scan inputs into their pin registers. Setup and port skew
+pass at every corner. Until a signed-off release, the views of
+``gemm_top`` carry those misses, and an integration that relies on the
+input ports' hold should add margin on the core's side
+(*Blairmore-GEMM release 1.0*).
 
 The ``when`` condition of the kit's clock gates, described under Hand-off,
 affects every timing run of the shift mode. Scan capture at 850 MHz

@@ -30,8 +30,8 @@ Level     Database                           Release run
 ========  =================================  =======================================
 tile      ``tile-route-02`` (commit          SIGNOFF PASS, 29 checks passed, 5 not
           ``04bed38``)                       applicable
-top       ``top-route-04`` (commit           not run: the whole run of this database
-          ``d83280f``)                       is open on hold (see below)
+top       ``top-route-06`` (ECO at commit    not run: the whole run of this database
+          ``7afa557`` on ``top-route-04``)   is open on hold (see below)
 ========  =================================  =======================================
 
 The tile's release run read the same routed database as its recorded
@@ -43,20 +43,24 @@ database, compared as DEF.
 What is open
 ------------
 
-- The top misses hold at every corner on ``top-route-04``: -30.6 ps at SS,
-  -29.4 ps at TT and -49.7 ps at FF, on 680 endpoints at FF. Setup, slew,
-  capacitance and fanout pass. The routed tiles' clock pins lead the top's
-  registers by 35 to 45 ps more than the tiles' insertion, because the
-  tree stage balanced both trees on placement parasitics
-  (``runs/top-route-04.rst``).
-- Flat timing of the top fails hold for the same reason, while hold inside
-  the tiles passes at every corner.
+- The top misses hold on ``top-route-06`` on input paths only: -5.3 ps at
+  SS (2 endpoints), -7.4 ps at TT (3) and -11.8 ps at FF (28), from
+  ``scan_in`` into the tile chains' edge registers and from ``op_kind``,
+  ``op_valid`` and ``op_data`` into the operand port's pin registers.
+  Setup, the clocks check with port skew, slew, capacitance and fanout,
+  IR drop, DRC and LVS pass (``runs/top-route-06.rst``).
+- The ECO that made ``top-route-06`` read the SDC before the extracted
+  parasitics, so it counted the input budgets from a register about 20 ps
+  from sign-off's and saw these paths met. The ECO, the final stage and
+  flat timing now read the SDC again after the parasitics. In the final
+  stage that alters the reports only; the ECO with it repairs on
+  sign-off's view, and it has not been routed. The edge registers also
+  need an earlier clock at FF.
+- Flat timing of the top passes at SS in both modes and misses hold at FF
+  on the same input paths (-13.4 ps in func, -14.5 ps in shift); hold
+  inside the tiles passes at every corner.
 - ``make signoff`` has not been run from a fresh clone on an empty build
   folder. The top's last build started from its pin stage on the
   floorplan and synthesis of the previous build, which the same commands
-  give again (the floorplan was compared as DEF).
-- The top's ECO stage has run on a routed top (``runs/top-route-05.rst``)
-  and routed clean at its fourth attempt, but the nets it created had no
-  route guide and stayed unrouted, so it gave no result. It now stops on
-  such nets.
-- Port skew at FF: 62.8 ps against 58.8 ps on ``top-route-04``.
+  give again (the floorplan was compared as DEF), and its ECO's detailed
+  route was finished by hand from the stage's saved database.

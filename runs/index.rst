@@ -168,3 +168,13 @@ Overflow and DRC apply to routed runs only.
      - --
      - 0 router markers
      - 66,270.9 (flow, with the tiles)
+   * - top-route-06
+     - 7afa557
+     - gemm_top
+     - ECO on top-route-04's routed database, every net routed; whole sign-off run OPEN, 29 passed, hold open on 28 input paths
+     - +2.9 (sign-off, SS)
+     - 0
+     - -5.3 (sign-off, SS); -11.8 (FF)
+     - 0
+     - 0 router markers; DRC 0
+     - 9,930.9 (top's own cells, sign-off)
