@@ -9,13 +9,13 @@ design has two levels: a logic-only tile, `gemm_tile`, that owns a 4 x 4 part
 of C, and a top, `gemm_top`, that places 16 tiles and holds the operand
 port, the checksum lanes, the comparator and the recompute sequencer.
 
-![Routed top](runs/top-route-04.png)
+![Routed top](runs/top-route-06.png)
 
-The routed top (`runs/top-route-04.rst`), one colour a unit: the 16 tiles
-(red) with 11.9 um channels, the two checksum lanes (blue, orange) and the
-operand port, router and trunk registers in the west strip, and the drain
-collector (purple) and comparator (brown) in the south strip. The green
-specks in the channels are hold and repair buffers. The tile's own
+The routed top after its ECO (`runs/top-route-06.rst`), one colour a unit:
+the 16 tiles (red) with 11.9 um channels, the two checksum lanes (blue,
+orange) and the operand port, router and trunk registers in the west strip,
+and the drain collector (purple) and comparator (brown) in the south strip.
+The green specks in the channels are hold and repair buffers. The tile's own
 placement, its four lanes in vertical slices above the register file, is in
 `runs/tile-route-02.png`.
 
@@ -34,37 +34,27 @@ PASS on its routed GDS on the specification's 58% outline (die 7,511.7 um2
 against a goal of at most 7,680; `runs/tile-route-02.rst`), and so does
 its release run (`signoff run --release`).
 
-The top is not signed off. Its latest build, `top-route-04` (flow at
-commit `d83280f`), fixed what `top-route-03` left open: the tile chains'
-edge registers are fixed in the south strip beside ports on the south
-edge, the tiles' clock tree is balanced by wire length, and repair keeps
-25% of the slew limit in hand. Its whole `signoff run` passes setup at
-every corner, slew, capacitance and fanout, IR drop (0.97% VDD, 0.84%
-VSS), LVS, routing, power and the die-area goal. It misses hold at every
-corner (-30.6 ps at SS, -29.4 ps at TT, -49.7 ps at FF, 680 endpoints at
-FF) and port skew at FF (62.8 ps against 58.8 ps, five edge registers).
-The cause is the tree after routing: the tree stage balances the top's
-registers against the tiles' clock pins on placement parasitics, and
-once routed the tiles' tree comes out about 90 ps faster and the
-registers' about 35 ps faster, so the tiles lead the top's registers by
-35 to 45 ps more than their own insertion, and every path from a tile
-into the top's registers loses that much hold. DRC passes too (405 of the
-2,021 windows, 0 violations). The run's verdict is SIGNOFF FAIL with 28
-checks passed. Slack is open under its pending row. Clocks failed, because
-its row had been taken out before the run in the hope that the edge
-registers' move would pass it, and the row is back. `signoff/pending`
-lists each miss with its figure, and the figures in this README come from
-commit `4a99fd4` and the runs it names.
-
-An ECO on `top-route-04`'s routed database, `top-route-05`
-(`runs/top-route-05.rst`), is not a result. Its new clock step moved 32
-late port registers onto new leaves and put two delay buffers ahead of the
-tiles' root, and hold repair added 786 buffers, all on the extracted
-parasitics. Its detailed route stopped three times with DRT-1231 on scan
-inputs of untouched flops and routed clean at the fourth attempt, but the
-474 nets that the ECO created had no route guide and were never routed.
-The ECO stage now stops on such nets. The figures above stay those of
-`top-route-04`.
+The top is not signed off. Its latest result, `top-route-06`
+(`runs/top-route-06.rst`), is the top's ECO stage (flow at commit `7afa557`) on the
+routed database of `top-route-04`: a clock step on the extracted
+parasitics moved 32 late port registers onto new leaves and put two delay
+buffers ahead of the tiles' root, and hold repair added 786 buffers; every
+net that the ECO created or touched is routed. Its whole `signoff run`
+passes setup at every corner, the clocks check (port skew among it), slew,
+capacitance and fanout, IR drop, DRC, LVS, routing and the die-area goal,
+and misses hold on 28 input paths at FF (-11.8 ps), 3 at TT (-7.4 ps) and
+2 at SS (-5.3 ps): `scan_in` into the tile chains' edge registers and
+`op_kind`, `op_valid` and `op_data` into the operand port's pin registers.
+The ECO saw those paths met because the flow read the SDC before the
+extracted parasitics, so its input budgets counted from a register about
+20 ps from the one that sign-off uses; the ECO, the final stage and flat
+timing now read the SDC again after the parasitics; flat timing has run
+with it, the ECO not yet. The ECO's detailed route was finished by hand
+from the stage's saved database, after the machine's memory killer stopped
+its first router session. The verdict is SIGNOFF OPEN with 29 checks
+passed: slack is open under its pending row. `signoff/pending` lists each
+miss with its figure, and the top's figures in this README come from
+commit `4ddaed7` and the runs it names.
 
 `make handoff` writes each level's views for integration into
 `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlist, and the SPEF
@@ -88,22 +78,22 @@ Timing is sign-off's unless the run says otherwise. Bench figures are from
 
 | Target | Specification | Tile | Top | Run |
 |---|---|---|---|---|
-| Clock, setup | 1.176 ns (850 MHz) | +63.8 ps at SS func, +5.82 ns shift | +0.8 ps at SS func, +130.9 ps at TT, +179.3 ps at FF; +5.40 ns shift | tile-route-02, top-route-04 |
-| Hold | 8 ps uncertainty, 10 ps margin in the flow | +6.3 ps at FF, func and shift | -30.6 ps at SS (188 endpoints), -29.4 ps at TT (527), -49.7 ps at FF (680), in both modes | tile-route-02, top-route-04 |
-| Clock tree | port registers within 5% of the period; clock-pin slew 60 ps at TT | mean arrival 212.7 ps, port skew 12.4 ps, slew 35.9 ps, pass | mean arrival 631.4 ps at SS; port skew 62.8 ps at FF (5 edge registers over), 56.1 ps at SS; clock-pin slew 55.8 ps at TT, pass; routed registers 568.1 to 680.5 ps at SS, tile pins lead by 232 ps against the tile's 193 ps | tile-route-02, top-route-04 |
-| Flat timing | the top with every tile's SPEF, both modes, SS and FF | -- | every loaded net annotated; hold inside the tiles passes (+22.6 ps at SS, +6.9 ps at FF in func); hold outside them -67.0 ps at SS and -58.5 ps at FF in func, -36.1 and -58.5 ps in shift; func setup -0.5 ps at SS | top-route-04 |
+| Clock, setup | 1.176 ns (850 MHz) | +63.8 ps at SS func, +5.82 ns shift | +2.9 ps at SS func, +133.9 ps at TT, +182.3 ps at FF; +5.40 ns shift | tile-route-02, top-route-06 |
+| Hold | 8 ps uncertainty, 10 ps margin in the flow | +6.3 ps at FF, func and shift | -5.3 ps at SS (2 endpoints), -7.4 ps at TT (3), -11.8 ps at FF (28), in both modes, all input ports into pin registers | tile-route-02, top-route-06 |
+| Clock tree | port registers within 5% of the period; clock-pin slew 60 ps at TT | mean arrival 212.7 ps, port skew 12.4 ps, slew 35.9 ps, pass | mean arrival 632.2 ps at SS; port skew 50.4 ps, pass; clock-pin slew 56.3 ps at TT, pass; register arrivals spread 112.1 ps at SS | tile-route-02, top-route-06 |
+| Flat timing | the top with every tile's SPEF, both modes, SS and FF | -- | every loaded net annotated; SS passes in both modes (func setup +2.9 ps, hold +3.4 ps; shift hold +0.2 ps); at FF hold -13.4 ps in func and -14.5 ps in shift on the input paths; hold inside the tiles +6.9 ps (func) and +8.4 ps (shift) at FF | top-route-06 |
 | Throughput | 256 MACs a cycle | -- | 256 | bench `test=workload` |
 | Check time | at most 64 cycles | -- | 53, 56 for 4n + 1 beats | bench |
-| Cells | tile 53,200, top's own 39,600 planned | 30,444 synthesized | 50,972 synthesized, within 1.5 times the plan; 67,308 placed | tile-place-01, top-route-04 |
+| Cells | tile 53,200, top's own 39,600 planned | 30,444 synthesized | 50,972 synthesized, within 1.5 times the plan; 68,653 placed | tile-place-01, top-route-06 |
 | Utilization | tile 58% routed (57 to 59%) | 57.0% | -- (no target) | tile-route-02 |
 | Shape | tile square; top 1.1 : 1, channels at most 12 um | 86.67 um square (7,511.7 um2, goal at most 7,680) | 464.83 x 422.55 um (196,415 um2, goal at most 200,500), aspect 1.1001, channels 11.874 to 11.922 um | `make targets` |
 | Routing layers | tile M1 to M6; top M1 to M7, power M8 and M9 | M2 to M6 | M2 to M7, supply to M9 | `make targets` |
 | SLVT share | at most 35% of cells | 29.5% | 18.9% of its own cells | `make targets` |
 | Register file | at most 30% of tile cell area | 9.4%, loop slack +83.9 ps at SS | -- | `make targets` |
 | Operand reach | 4 cycles to the farthest tile | -- | 4 stages to every tile, the farthest 561.3 um from the port | `make targets` |
-| Static IR drop | 3% a rail: 0.8% tile, 2.2% top | 0.17% VDD, 0.18% VSS | 0.97% VDD, 0.84% VSS | tile-route-02, top-route-04 |
-| DRC, LVS | clean | 0, pass | 0, pass (DRC on 405 of 2,021 windows) | tile-route-02, top-route-04 |
-| Power | at 850 MHz on the workload | 5.50 mW (TT) | 101.8 mW (TT) | tile-route-02, top-route-04 |
+| Static IR drop | 3% a rail: 0.8% tile, 2.2% top | 0.17% VDD, 0.18% VSS | 0.97% VDD, 0.85% VSS | tile-route-02, top-route-06 |
+| DRC, LVS | clean | 0, pass | 0, pass (DRC on 405 of 2,021 windows) | tile-route-02, top-route-06 |
+| Power | at 850 MHz on the workload | 5.50 mW (TT) | 101.9 mW (TT) | tile-route-02, top-route-06 |
 | Coverage | 90% of lines and branches | 99.4%, 99.1% | 99.7%, 99.6% | CI |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | 28 of 30, 16 of 20 | CI |
 | Scan chains | about 2,500 flops at most | 2 x 1,751, shift passes on the final netlist | 6 x about 1,758 of its own; the 32 tile chains two flops longer with the edge registers; all 38 chains shift on top-route-04's final netlists | `make scan-shift-tile` (tile-route-02), `make scan-shift-top` |
@@ -111,25 +101,23 @@ Timing is sign-off's unless the run says otherwise. Bench figures are from
 
 ## What is open
 
-- Hold at the top, at every corner, and port skew at FF. The tree stage
-  sets the tiles' lead on the registers from placement parasitics, and
-  routing moves the two trees apart by some 55 ps at SS. The top's ECO
-  now sets the tiles' lead and the late port registers' leaves on the
-  routed parasitics (`flow/eco_clock.tcl`) before hold repair. Routed,
-  the operand inputs that miss hold on `top-route-04` have at least
-  150 ps of setup at SS, so hold buffers fit there (the hold mend stage's
-  6.5 to 30.8 ps were global-route figures). The scan inputs into the edge
-  registers do not: they miss hold by up to 28.4 ps at FF and have only
-  29.6 ps of setup at SS, so their window rests on the edge registers'
-  clock.
-- The top's ECO (`top-route-05`) left its new nets unrouted: nets created
-  before `global_route -start_incremental` get no route guide from
-  `-end_incremental`, as a one-buffer trial on the tile showed. The next
-  run must give them guides (start the incremental route first, or run a
-  full global route after the edits) and route every scan input's net
-  again, which took 1 h 35 min of detailed routing here.
+- Hold at the top on 28 input paths (`top-route-06`): `scan_in` into the
+  tile chains' edge registers (-11.8 ps at FF) and the operand inputs into
+  their pin registers (-11.4 ps at FF). The operand inputs have at least
+  229 ps of setup at FF and room for hold buffers. The edge registers'
+  clock pins arrive about 100 ps after sign-off's reference register at
+  FF, behind a long clock wire. A trial of the mended ECO's edits, stopped
+  before routing, ended at -0.3 ps on `tile_scan_in[0]` (these paths had
+  29.6 ps of setup at SS on `top-route-04`), so the next fix is the edge
+  registers' clock at FF, in the ECO's clock step. The mended ECO (SDC read
+  again after the parasitics) has not been run through routing.
+- Flat timing at FF misses hold on the same input paths (-13.4 ps in func,
+  -14.5 ps in shift); hold inside the tiles passes.
+- The top's ECO route takes about 1 h 50 min at 12 threads, because every
+  scan input's net is routed again to avoid DRT-1231.
 - Hold buffers at the top: 5,206 at the tree and 727 at global routing in
-  `top-route-04`, above the few thousand aimed at.
+  `top-route-04`, and 786 more in the ECO of `top-route-06`, above the few
+  thousand aimed at.
 - `make signoff` has not been run from a fresh clone. Release 1.0 is not
   cut (`doc/release.rst`).
 - Mutants that survive at the top and that no test at the ports can reach:
