@@ -120,7 +120,12 @@ parasitics) agrees: func SS setup +2.9 ps and hold +3.4 ps, shift SS hold
 +0.2 ps, both pass; at FF hold misses by 13.4 ps in func and 14.5 ps in
 shift, on the same input paths; hold inside the tiles is +6.9 ps in func
 and +8.4 ps in shift at FF. Every loaded net is annotated. ``make
-targets`` passes at both levels.
+targets`` passes at both levels (SLVT 18.6% of the top's 68,653 cells).
+
+``make gatesim-flat`` passes on this database's final netlist with
+``tile-route-02``'s in all 16 places: 60 runs, 0 failed, 315 complete
+cases with 144,640 drain beats and 8,130 status words compared, 1,318 s of
+runs in 446 s on 3 jobs, after 265 s of Verilator.
 
 Why the flow saw hold met where sign-off does not
 -------------------------------------------------

@@ -88,7 +88,7 @@ Timing is sign-off's unless the run says otherwise. Bench figures are from
 | Utilization | tile 58% routed (57 to 59%) | 57.0% | -- (no target) | tile-route-02 |
 | Shape | tile square; top 1.1 : 1, channels at most 12 um | 86.67 um square (7,511.7 um2, goal at most 7,680) | 464.83 x 422.55 um (196,415 um2, goal at most 200,500), aspect 1.1001, channels 11.874 to 11.922 um | `make targets` |
 | Routing layers | tile M1 to M6; top M1 to M7, power M8 and M9 | M2 to M6 | M2 to M7, supply to M9 | `make targets` |
-| SLVT share | at most 35% of cells | 29.5% | 18.9% of its own cells | `make targets` |
+| SLVT share | at most 35% of cells | 29.5% | 18.6% of its own cells (top-route-06) | `make targets` |
 | Register file | at most 30% of tile cell area | 9.4%, loop slack +83.9 ps at SS | -- | `make targets` |
 | Operand reach | 4 cycles to the farthest tile | -- | 4 stages to every tile, the farthest 561.3 um from the port | `make targets` |
 | Static IR drop | 3% a rail: 0.8% tile, 2.2% top | 0.17% VDD, 0.18% VSS | 0.97% VDD, 0.85% VSS | tile-route-02, top-route-06 |
@@ -97,7 +97,7 @@ Timing is sign-off's unless the run says otherwise. Bench figures are from
 | Coverage | 90% of lines and branches | 99.4%, 99.1% | 99.7%, 99.6% | CI |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | 28 of 30, 16 of 20 | CI |
 | Scan chains | about 2,500 flops at most | 2 x 1,751, shift passes on the final netlist | 6 x about 1,758 of its own; the 32 tile chains two flops longer with the edge registers; all 38 chains shift on top-route-04's final netlists | `make scan-shift-tile` (tile-route-02), `make scan-shift-top` |
-| Netlists against the model | bit-exact | -- | `make gatesim-flat` passes on top-route-04 with tile-route-02 in all 16 places: 60 runs, 144,640 drain beats and 8,130 status words | top-route-04 |
+| Netlists against the model | bit-exact | -- | `make gatesim-flat` passes on top-route-06 with tile-route-02 in all 16 places: 60 runs, 144,640 drain beats and 8,130 status words | top-route-06 |
 
 ## What is open
 
