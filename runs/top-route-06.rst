@@ -125,7 +125,9 @@ targets`` passes at both levels (SLVT 18.6% of the top's 68,653 cells).
 ``make gatesim-flat`` passes on this database's final netlist with
 ``tile-route-02``'s in all 16 places: 60 runs, 0 failed, 315 complete
 cases with 144,640 drain beats and 8,130 status words compared, 1,318 s of
-runs in 446 s on 3 jobs, after 265 s of Verilator.
+runs in 446 s on 3 jobs, after 265 s of Verilator. ``make scan-shift-top``
+on the final netlists shifts all 38 chains (``scan-shift: PASS, 38
+chains``), in about an hour of Icarus.
 
 Why the flow saw hold met where sign-off does not
 -------------------------------------------------
