@@ -104,7 +104,7 @@ if {[info exists eco(tile_lead)]} {
 }
 repair_design -slew_margin $repair(design_margin) -cap_margin $repair(design_margin)
 repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100
-repair_timing -hold -hold_margin $eco(hold_target)
+repair_timing -hold -hold_margin $eco(hold_target) -setup_margin $eco(setup_margin)
 global_route -start_incremental
 
 # Legalize new and resized cells only

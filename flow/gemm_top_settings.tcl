@@ -108,7 +108,7 @@ set route(end_iteration) 64
 
 # ECO on the routed database
 set eco(hold_target)    10    ;# ps of hold slack that the ECO aims at
-set eco(setup_margin)   0
+set eco(setup_margin)   5     ;# ps of setup slack that the repairs keep for the route (trial on top-route-04: +0.6 at 0)
 set eco(route_attempts) 4     ;# detailed routes, each after a pin without access (DRT-1231)
 set eco(scan_input)     SI    ;# after a DRT-1231 on a scan input, every scan input's net is routed again
 set eco(scan_input_first) 1   ;# route every scan input's net again from the first attempt (top-route-05)
@@ -122,13 +122,24 @@ set eco(tile_steps)        4     ;# at most
 set eco(port_skip)         {clk scan_en}
 # Port registers move when they are more than port_late ps after the
 # registers' mean at SS (late arrivals), which costs their input paths hold,
-# or port_early before it. Sign-off allows 58.8 ps either side at every
-# corner; the late edge registers read 45 ps at SS and 63 at FF.
+# or port_early before it, or outside port_late_fast and port_early_fast at
+# FF. Sign-off allows 58.8 ps either side at every corner. On top-route-04
+# the late edge registers read 45 ps at SS and 63 at FF; on top-route-06,
+# 11.7 ps at SS and 28.1 ps at FF, where their input paths missed hold by
+# up to 11.8 ps with 44 ps of setup left at SS.
 set eco(port_late)         35
 set eco(port_early)        55
+set eco(port_late_fast)    15
+set eco(port_early_fast)   40
 set eco(port_reach)        60    ;# um from the registers to the net that feeds their new leaf
 set eco(port_buffer)       BUFx4_ASAP7_75t_L
-set eco(port_buffer_delay) 35    ;# ps at SS, the new leaf's buffer and its wire
+# The new leaf's buffer and its wires, ps and ps per um of distance from the
+# net that feeds it to its registers, at SS (late) and FF (early): fitted to
+# the eight leaves of a trial of this step on top-route-04 (0.7 to 56 um)
+set eco(port_buffer_delay)      {47 0.3}
+set eco(port_buffer_delay_fast) {23 0.17}
+set eco(port_fast_ratio)   0.4   ;# FF over SS delay of a hold buffer (BUFx2_ASAP7_75t_R, 11.3 and 28.2 ps on top-route-06)
+set eco(port_guard)        3     ;# ps inside the window that a new leaf must land, by that estimate
 
 # Targets
 set target(aspect)        {1.1 0.01}    ;# die width over height, and its tolerance
