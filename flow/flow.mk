@@ -136,14 +136,16 @@ $(eval $(call flow_stage,gemm_top,detail_route,detail_route.tcl,$(TOP)/11_hold_m
 $(eval $(call flow_stage,gemm_top,eco,eco.tcl,$(TOP)/12_route.odb,$(TOP)/13_eco.odb,routing|route|repair|eco|cts,flow/extract.tcl flow/eco_route.tcl flow/eco_clock.tcl flow/clock_tree.tcl flow/unrouted.tcl))
 # The top's ECO is part of its build: it sets the tiles' lead and the late
 # port registers' leaves on the routed parasitics (flow/eco_clock.tcl), which
-# the tree stage can only estimate from placement.
-TOP_FINAL_FROM ?= 13_eco
+# the tree stage can only estimate from placement. The route mend then routes
+# again the nets on which the ECO's detailed route left violations.
+$(eval $(call flow_stage,gemm_top,route_mend,route_mend.tcl,$(TOP)/13_eco.odb,$(TOP)/14_route_mend.odb,routing|route|mend,flow/unrouted.tcl flow/route_mend_route.tcl))
+TOP_FINAL_FROM ?= 14_route_mend
 $(eval $(call flow_stage,gemm_top,final,final.tcl,$(TOP)/$(TOP_FINAL_FROM).odb,$(TOP)/final.odb,))
 
 $(TOP)/2_floorplan.odb: $(TILE_VIEWS)/gemm_tile.lef $(TILE_VIEWS)/gemm_tile_slow.lib $(TILE_VIEWS)/gemm_tile_fast.lib
 
 .PHONY: top-synth top-floorplan top-scan top-pins top-pdn top-global-place \
-	top-stitch top-repair top-place top-cts top-global-route top-hold-mend top-route top-eco top-final
+	top-stitch top-repair top-place top-cts top-global-route top-hold-mend top-route top-eco top-route-mend top-final
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-scan: $(TOP)/3_scan.odb
@@ -158,6 +160,7 @@ top-global-route: $(TOP)/11_global_route.odb
 top-hold-mend: $(TOP)/11_hold_mend.odb
 top-route: $(TOP)/12_route.odb
 top-eco: $(TOP)/13_eco.odb
+top-route-mend: $(TOP)/14_route_mend.odb
 top-final: $(TOP)/final.odb
 
 # GDS

@@ -112,6 +112,10 @@ set eco(setup_margin)   5     ;# ps of setup slack that the repairs keep for the
 set eco(route_attempts) 4     ;# detailed routes, each after a pin without access (DRT-1231)
 set eco(scan_input)     SI    ;# after a DRT-1231 on a scan input, every scan input's net is routed again
 set eco(scan_input_first) 1   ;# route every scan input's net again from the first attempt (top-route-05)
+# Route mend after the ECO (flow/route_mend.tcl): the router's report that
+# names the nets to route again
+set mend(report)        eco_drc.rpt
+set mend(attempts)      3     ;# detailed routes, each after a pin without access (DRT-1231)
 # Clock corrections ahead of the data repair (flow/eco_clock.tcl)
 set eco(tile_lead)         200   ;# ps at SS, late: cts(tile_lead) with the SDC's 5% derate
 set eco(tile_root)         tile_clkbuf_root
