@@ -334,6 +334,17 @@ passes setup, the clocks check with port skew, IR drop, DRC and LVS, and
 misses hold only on input paths into pin registers (-11.8 ps at FF), as
 ``runs/top-route-06.rst`` says.
 
+``top-route-07`` is the ECO again on the same database, with the SDC read
+after the extracted parasitics and the port registers judged at FF as well
+as SS: the clock step moved 73 port registers onto 14 new leaves, and
+repair took 12 hold buffers out for setup and added 521 for hold. On the
+final database made from its output, before the route mend of its last
+three router violations, sign-off's slack, clocks and electrical groups
+pass: setup +5.6 ps at SS, hold +6.2 ps at SS, +3.7 ps at TT and +0.9 ps at
+FF, port skew 50.1 ps at SS, every input path into a pin register met at
+every corner (``runs/top-route-07.rst``). The rest of its sign-off has not
+been run.
+
 Operand fan-out
 ~~~~~~~~~~~~~~~
 
@@ -380,7 +391,9 @@ setup at SS. So hold buffers fit on the routed
 top. The top's ECO (``top-route-06``) added hold buffers on its own view of
 these paths, which counted the input budgets from a register chosen
 before the extracted parasitics were read, about 20 ps from sign-off's,
-so 18 operand inputs still miss hold at FF, by up to 11.4 ps.
+so 18 operand inputs still miss hold at FF, by up to 11.4 ps. The ECO of
+``top-route-07`` reads the SDC again after the parasitics, and sign-off's
+slack group then met hold on every operand input at every corner.
 
 Clock tree
 ~~~~~~~~~~

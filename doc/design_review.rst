@@ -233,6 +233,12 @@ in ``design.json`` (``test=NAME``), and model checks as ``make model``.
        FF and port skew under its limit, and its whole sign-off run passes
        everything but hold on 28 input paths (``runs/top-route-06.rst``).
        The tile's ECO ran on ``tile-route-01`` (``runs/eco-trial-01.rst``).
-       Open: the top's took 1 h 52 min of routing, and its detailed route
-       was finished by hand from the stage's saved database after the
-       machine's memory killer stopped the router's first session
+       ``top-route-07`` ran ``make top-eco`` whole on the same database,
+       with the SDC read after the parasitics and the port registers
+       judged at FF too: sign-off's slack, clocks and electrical groups
+       pass on its output (hold +0.9 ps at FF), but its route left 3
+       violations on one clock net whose new load lay outside its guides
+       (``runs/top-route-07.rst``). Open: ``make top-route-mend``, which
+       routes such nets again, had not finished its route, and the ECO
+       gives no net guides to a new pin by itself; the top's ECO route
+       took 1 h 52 min and 2 h 35 min

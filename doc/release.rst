@@ -30,8 +30,9 @@ Level     Database                           Release run
 ========  =================================  =======================================
 tile      ``tile-route-02`` (commit          SIGNOFF PASS, 29 checks passed, 5 not
           ``04bed38``)                       applicable
-top       ``top-route-06`` (ECO at commit    not run: the whole run of this database
-          ``7afa557`` on ``top-route-04``)   is open on hold (see below)
+top       ``top-route-07`` (ECO at commit    not run: this database has no whole
+          ``5ff0d2d`` on ``top-route-04``)   sign-off run, and its route mend had not
+                                             finished (see below)
 ========  =================================  =======================================
 
 The tile's release run read the same routed database as its recorded
@@ -43,24 +44,22 @@ database, compared as DEF.
 What is open
 ------------
 
-- The top misses hold on ``top-route-06`` on input paths only: -5.3 ps at
-  SS (2 endpoints), -7.4 ps at TT (3) and -11.8 ps at FF (28), from
-  ``scan_in`` into the tile chains' edge registers and from ``op_kind``,
-  ``op_valid`` and ``op_data`` into the operand port's pin registers.
-  Setup, the clocks check with port skew, slew, capacitance and fanout,
-  IR drop, DRC and LVS pass (``runs/top-route-06.rst``).
-- The ECO that made ``top-route-06`` read the SDC before the extracted
-  parasitics, so it counted the input budgets from a register about 20 ps
-  from sign-off's and saw these paths met. The ECO, the final stage and
-  flat timing now read the SDC again after the parasitics. In the final
-  stage that alters the reports only; the ECO with it repairs on
-  sign-off's view, and it has not been routed. The edge registers also
-  need an earlier clock at FF.
-- Flat timing of the top passes at SS in both modes and misses hold at FF
-  on the same input paths (-13.4 ps in func, -14.5 ps in shift); hold
-  inside the tiles passes at every corner.
+- The top's latest result, ``top-route-07``, passes sign-off's slack,
+  clocks and electrical groups on the final database made from its ECO's
+  output: setup +5.6 ps at SS, hold +0.9 ps at FF, port skew 50.1 ps. Its
+  ECO's detailed route left 3 violations on one clock net, and the route
+  mend that routes that net again had not finished; the rest of sign-off
+  has not been run on it (``runs/top-route-07.rst``).
+- The last whole run of the top, on ``top-route-06``, was SIGNOFF OPEN: it
+  missed hold on 28 input paths (-11.8 ps at FF), which ``top-route-07``'s
+  ECO repaired, and passed every other check (``runs/top-route-06.rst``).
+- Flat timing has not been run on ``top-route-07``. On ``top-route-06`` it
+  passed at SS in both modes and missed hold at FF on the same input paths
+  (-13.4 ps in func, -14.5 ps in shift); hold inside the tiles passed at
+  every corner.
 - ``make signoff`` has not been run from a fresh clone on an empty build
   folder. The top's last build started from its pin stage on the
   floorplan and synthesis of the previous build, which the same commands
-  give again (the floorplan was compared as DEF), and its ECO's detailed
-  route was finished by hand from the stage's saved database.
+  give again (the floorplan was compared as DEF). ``top-route-06``'s ECO
+  route was finished by hand from the stage's saved database;
+  ``top-route-07``'s ECO ran whole under ``make top-eco``.

@@ -100,11 +100,12 @@ foreach name $names {
     }
 }
 
-# The router's own access points, which the ECO's route stored with every
-# pin, are used as they are: on top-route-07 a first mend that analysed
-# pin access again stopped with DRT-1231 on the scan-enable pin of a flop
-# on an untouched net, 34 minutes in. After such a stop that pin's net also
-# loses its wires, and the route starts again in a new session.
+# The route takes the access points that the ECO's route stored with every
+# pin (-no_pin_access, in flow/route_mend_route.tcl). On top-route-07 the
+# route stopped with DRT-1231 on the scan-enable pin of a flop on an
+# untouched net, 25 minutes into its first iteration, both with pin access
+# analysed again and with the stored points. After such a stop that pin's
+# net also loses its wires, and the route starts again in a new session.
 # The fill goes, as in the ECO, and comes back after the route.
 remove_fillers
 set placed [file rootname $::env(FLOW_OUT)]_placed.odb

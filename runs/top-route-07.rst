@@ -1,0 +1,148 @@
+Top ECO on top-route-04, with the port registers judged at FF
+=============================================================
+
+``top-route-06`` left hold open on 28 input paths, for two causes that its
+record gives: the flow read the SDC before the extracted parasitics, so the
+ECO counted the input budgets from another register than sign-off, and the
+clock step judged the port registers at SS only, where the tile chains'
+edge registers sat near the mean, while at FF they were late behind a long
+clock wire. This run is the ECO stage again (``make top-eco``, flow at
+commit ``5ff0d2d``), then the new route mend stage (``make
+top-route-mend``), on ``top-route-04``'s routed database (``12_route.odb``),
+at 12 threads. The final stage and the GDS were made from the ECO's
+database before the mend, for the sign-off groups below; the mend had not
+finished when this record was written, and no whole sign-off run has been
+made on this run. Synthesis, floorplan, placement, the tree and the
+wires of every net that the ECO does not touch are ``top-route-04``'s; the
+tile is ``tile-route-02``.
+
+What changed in the stage
+-------------------------
+
+- The ECO reads the SDC again after each extraction and after its clock
+  step (commit ``216e3db``), so that its input budgets count from the
+  register that sign-off uses.
+- The clock step judges each port register at both corners, by the side
+  of its port paths (commit ``5ff0d2d``): a register behind an input moves
+  when it is more than 15 ps after the registers' mean at FF, one in front
+  of an output when it is more than 40 ps before it there, and either when
+  it is more than 35 ps after or 55 ps before the mean at SS. A group behind
+  inputs takes the clock net that widens its paths' window most (setup at
+  SS against hold at FF, traded at a hold buffer's 0.4), a group in front of
+  outputs the opposite, a mixed group the net nearest both means. The new
+  leaf's delay is estimated from its distance to the net that feeds it,
+  fitted to the leaves of a first trial.
+- The repairs keep 5 ps of setup (``eco(setup_margin)``), hold repair
+  included.
+
+A trial of the stage's edits on the same database, stopped before the
+detailed route, gave setup +0.6 ps with no margin, hence the 5 ps.
+
+The ECO
+-------
+
+.. code-block:: text
+
+   eco_before: setup WNS 0.8 ps, TNS 0.0 ps, hold WNS -49.7 ps, 84453 instances, cell area 10329.5 um2
+   [INFO FLW-0083] ECO clock: 73 port registers on 14 new leaves, worst now 55.0 ps from the mean at SS and 42.1 ps at FF, 2 outside the window
+   [INFO FLW-0085] ECO clock: registers 673.6 ps (605.5 to 724.3), tile pins 470.5 ps (452.2 to 500.8), tiles short by 3.1 ps
+   [INFO FLW-0086] ECO clock: 2 delay buffers ahead of the tiles' root
+   eco_clock: setup WNS -17.2 ps, TNS -124.9 ps, hold WNS -40.2 ps, 84469 instances, cell area 10331.4 um2
+   [INFO RSZ-0038] Inserted 28 buffers in 26 nets.
+   [INFO RSZ-0094] Found 18 endpoints with setup violations.
+   [INFO RSZ-0059] Removed 12 buffers.
+   [INFO RSZ-0051] Resized 18 instances: 0 up, 0 up match, 0 down, 18 VT
+   [INFO RSZ-0046] Found 858 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 521 hold buffers.
+   eco: 1407 instances new or changed, 12 removed, 2774 nets to route
+   [INFO FLW-0078] ECO: 488 nets without a route guide are made anew
+   [INFO FLW-0077] ECO detailed route: 10288 more nets on scan inputs are routed again
+   eco: detailed route in 1 attempts, 3 violations
+   eco_after: setup WNS 4.4 ps, TNS 0.0 ps, hold WNS 0.9 ps, 85821 instances, cell area 10432.3 um2
+
+The edge registers moved earlier at both corners, more at FF than at SS:
+their input paths then had +53 ps of hold at FF and -17 ps of setup at SS
+in the trial, and setup repair took 12 of their hold buffers out again.
+The setup paths left near the margin after the route are these same
+``scan_in`` inputs.
+
+The detailed route took 2 h 35 min at 12 threads (peak 29.2 GB), with
+14,097, 1,547, 1,303, 19 and 8 violations after its first iterations and
+then 2 or 3 through the stubborn-tile passes to the 64th iteration, which
+ended with 3.
+
+Route mend
+----------
+
+All three violations lay on one net, ``clk_balance_net_987``: a short to
+``VDD`` and to ``u_tile_3_0`` on M6, and a cut spacing on V6, at (71.7,
+30.5) um. The clock step had hung a new leaf for four edge registers on
+this net, 56 um south of its driver, and the incremental global route kept
+the net's old guides around its driver and first load: the new load's pin
+lay outside every guide, so the router reached it off its guides, over the
+tile's edge. ``flow/route_mend.tcl`` (``make top-route-mend``) takes each
+net that the router's report names, makes it anew inside an incremental
+global route, fails if a pin is still outside its guides, and routes
+again:
+
+.. code-block:: text
+
+   [INFO FLW-0102] route mend: 3 violations in eco_drc.rpt, 1 nets to route again
+   route mend: clk_balance_net_987 (CLOCK), pins outside its guides: u_scan_edge/clk_port_920167/A
+
+The first route of the mend analysed pin access again, as the ECO's does,
+and stopped with ``DRT-1231`` about 25 minutes into its first iteration, on the scan-enable pin of
+``u_drain_collector/g_column[0].g_stage[0].data[13]``, a flop that the ECO
+did not touch (net ``scan_enable_0_376_out``). The database holds an access
+point for that pin, so the second took the stored points
+(``-no_pin_access``), and stopped on the same pin at the same place. The
+stage now routes that pin's net again after such a stop, and its next
+attempt was running when this record was written. Its first iterations
+walk the whole die: the one net and the scan-enable net take about as long
+as the ECO's first iteration (about 50 minutes for the first pass).
+
+Sign-off
+--------
+
+``signoff run signoff/gemm_top.toml --only slack,clocks,electrical -j 3
+--out build/signoff/gemm_top.quick07a``, on the final database made from
+the ECO's output before the mend (the mend reroutes one clock net of four
+edge registers and changes no connection): SIGNOFF FAIL with
+slack, clocks and electrical passing on every item, and one fail, the
+pending row ``gemm_top:slack`` under which nothing failed any more, which
+the run says to remove. Against ``top-route-06``'s whole run:
+
+==============================  ==================  ==================
+Figure                          top-route-06        top-route-07
+==============================  ==================  ==================
+setup, func SS                  +2.9 ps             +5.6 ps
+setup, func TT                  +133.9 ps           +117.9 ps
+setup, func FF                  +182.3 ps           +176.2 ps
+setup, shift SS                 +5.40 ns            +5.40 ns
+hold, SS (func and shift)       -5.3 ps (2)         +6.2 ps
+hold, TT                        -7.4 ps (3)         +3.7 ps
+hold, FF                        -11.8 ps (28)       +0.9 ps
+port skew (SS, TT, FF)          50.4 ps             50.1, 34.3, 44.9 ps
+register arrivals, spread (SS)  112.1 ps            109.1 ps
+mean arrival (SS)               632.2 ps            631.9 ps
+clock-pin slew (TT)             56.3 ps             56.5 ps
+==============================  ==================  ==================
+
+The worst paths: setup at SS is ``scan_in[11]`` into its edge register; hold
+at FF is ``g_lane[0].u_checksum_lane/stage_column_q[0][3]`` into
+``stage_column_q[0][11]``, a register-to-register path inside a checksum
+lane whose hold buffers the ECO sized on placement estimates for +10 ps and
+the route made faster; hold at SS and TT is the scan path from
+``u_recompute_sequencer/inject_kind[0]`` into the operand port's
+``pin_data[30]``. Every input path into a pin register meets hold at every
+corner. Electrical passes its 13 items.
+
+Not run on this database: the rest of sign-off (DRC, LVS, routing, IR,
+power and the others), ``make flat-timing`` and ``make targets``. The
+three router violations of the ECO remain on this database, so its DRC is
+expected to fail until the mend's route has finished.
+
+.. figure:: top-route-07.png
+   :width: 70%
+
+   The routed top after the ECO, before the route mend, one colour a unit.

@@ -9,9 +9,9 @@ design has two levels: a logic-only tile, `gemm_tile`, that owns a 4 x 4 part
 of C, and a top, `gemm_top`, that places 16 tiles and holds the operand
 port, the checksum lanes, the comparator and the recompute sequencer.
 
-![Routed top](runs/top-route-06.png)
+![Routed top](runs/top-route-07.png)
 
-The routed top after its ECO (`runs/top-route-06.rst`), one colour a unit:
+The routed top after its ECO (`runs/top-route-07.rst`), one colour a unit:
 the 16 tiles (red) with 11.9 um channels, the two checksum lanes (blue,
 orange) and the operand port, router and trunk registers in the west strip,
 and the drain collector (purple) and comparator (brown) in the south strip.
@@ -34,27 +34,29 @@ PASS on its routed GDS on the specification's 58% outline (die 7,511.7 um2
 against a goal of at most 7,680; `runs/tile-route-02.rst`), and so does
 its release run (`signoff run --release`).
 
-The top is not signed off. Its latest result, `top-route-06`
-(`runs/top-route-06.rst`), is the top's ECO stage (flow at commit `7afa557`) on the
-routed database of `top-route-04`: a clock step on the extracted
-parasitics moved 32 late port registers onto new leaves and put two delay
-buffers ahead of the tiles' root, and hold repair added 786 buffers; every
-net that the ECO created or touched is routed. Its whole `signoff run`
-passes setup at every corner, the clocks check (port skew among it), slew,
-capacitance and fanout, IR drop, DRC, LVS, routing and the die-area goal,
-and misses hold on 28 input paths at FF (-11.8 ps), 3 at TT (-7.4 ps) and
-2 at SS (-5.3 ps): `scan_in` into the tile chains' edge registers and
-`op_kind`, `op_valid` and `op_data` into the operand port's pin registers.
-The ECO saw those paths met because the flow read the SDC before the
-extracted parasitics, so its input budgets counted from a register about
-20 ps from the one that sign-off uses; the ECO, the final stage and flat
-timing now read the SDC again after the parasitics; flat timing has run
-with it, the ECO not yet. The ECO's detailed route was finished by hand
-from the stage's saved database, after the machine's memory killer stopped
-its first router session. The verdict is SIGNOFF OPEN with 29 checks
-passed: slack is open under its pending row. `signoff/pending` lists each
-miss with its figure, and the top's figures in this README come from
-commit `4ddaed7` and the runs it names.
+The top is not signed off. Its latest result, `top-route-07`
+(`runs/top-route-07.rst`), is the top's ECO stage (flow at commit `5ff0d2d`)
+on the routed database of `top-route-04`. The ECO now reads the SDC again
+after the extracted parasitics, so its input budgets count from the
+register that sign-off uses, and its clock step judges the port registers
+at FF as well as at SS: it moved 73 of them onto 14 new leaves, the tile
+chains' edge registers among them, which had been late at FF behind a long
+clock wire. Repair then took 12 hold buffers out for setup and added 521
+for hold. Sign-off's slack, clocks and electrical groups, run on the final
+database made from the ECO's output, pass every item: setup +5.6 ps at SS,
+hold +0.9 ps at FF, +3.7 ps at TT and +6.2 ps at SS, in func and shift,
+port skew 50.1 ps. The ECO's detailed route left 3 violations on one clock
+net, whose new load lay outside its route guides; the new route mend stage
+(`make top-route-mend`) makes that net anew and routes it again, and its
+route had not finished when these figures were written: its first two
+attempts stopped on DRT-1231 at an untouched scan-enable pin, which the
+stage now routes again too. No whole sign-off run has been made on
+`top-route-07`, so the top's other figures in this README are still those
+of `top-route-06` (`runs/top-route-06.rst`), whose whole run was SIGNOFF
+OPEN with 29 checks passed and hold open on 28 input paths. `signoff/pending`
+lists what is open with its figure. The figures of `top-route-07` come from
+commit `fb72db1` (the ECO's flow is that of `5ff0d2d`), and those of
+`top-route-06` from commit `4ddaed7`.
 
 `make handoff` writes each level's views for integration into
 `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlist, and the SPEF
@@ -78,10 +80,10 @@ Timing is sign-off's unless the run says otherwise. Bench figures are from
 
 | Target | Specification | Tile | Top | Run |
 |---|---|---|---|---|
-| Clock, setup | 1.176 ns (850 MHz) | +63.8 ps at SS func, +5.82 ns shift | +2.9 ps at SS func, +133.9 ps at TT, +182.3 ps at FF; +5.40 ns shift | tile-route-02, top-route-06 |
-| Hold | 8 ps uncertainty, 10 ps margin in the flow | +6.3 ps at FF, func and shift | -5.3 ps at SS (2 endpoints), -7.4 ps at TT (3), -11.8 ps at FF (28), in both modes, all input ports into pin registers | tile-route-02, top-route-06 |
-| Clock tree | port registers within 5% of the period; clock-pin slew 60 ps at TT | mean arrival 212.7 ps, port skew 12.4 ps, slew 35.9 ps, pass | mean arrival 632.2 ps at SS; port skew 50.4 ps, pass; clock-pin slew 56.3 ps at TT, pass; register arrivals spread 112.1 ps at SS | tile-route-02, top-route-06 |
-| Flat timing | the top with every tile's SPEF, both modes, SS and FF | -- | every loaded net annotated; SS passes in both modes (func setup +2.9 ps, hold +3.4 ps; shift hold +0.2 ps); at FF hold -13.4 ps in func and -14.5 ps in shift on the input paths; hold inside the tiles +6.9 ps (func) and +8.4 ps (shift) at FF | top-route-06 |
+| Clock, setup | 1.176 ns (850 MHz) | +63.8 ps at SS func, +5.82 ns shift | +5.6 ps at SS func, +117.9 ps at TT, +176.2 ps at FF; +5.40 ns shift | tile-route-02, top-route-07 (sign-off's slack group, before the route mend) |
+| Hold | 8 ps uncertainty, 10 ps margin in the flow | +6.3 ps at FF, func and shift | +6.2 ps at SS, +3.7 ps at TT, +0.9 ps at FF, func and shift | tile-route-02, top-route-07 (the same) |
+| Clock tree | port registers within 5% of the period; clock-pin slew 60 ps at TT | mean arrival 212.7 ps, port skew 12.4 ps, slew 35.9 ps, pass | mean arrival 631.9 ps at SS; port skew 50.1 ps (SS), 34.3 ps (TT), 44.9 ps (FF), pass; clock-pin slew 56.5 ps at TT, pass; register arrivals spread 109.1 ps at SS | tile-route-02, top-route-07 (sign-off's clocks group, before the route mend) |
+| Flat timing | the top with every tile's SPEF, both modes, SS and FF | -- | not run on top-route-07; on top-route-06: every loaded net annotated; SS passes in both modes (func setup +2.9 ps, hold +3.4 ps; shift hold +0.2 ps); at FF hold -13.4 ps in func and -14.5 ps in shift on the input paths; hold inside the tiles +6.9 ps (func) and +8.4 ps (shift) at FF | top-route-06 |
 | Throughput | 256 MACs a cycle | -- | 256 | bench `test=workload` |
 | Check time | at most 64 cycles | -- | 53, 56 for 4n + 1 beats | bench |
 | Cells | tile 53,200, top's own 39,600 planned | 30,444 synthesized | 50,972 synthesized, within 1.5 times the plan; 68,653 placed | tile-place-01, top-route-06 |
@@ -92,7 +94,7 @@ Timing is sign-off's unless the run says otherwise. Bench figures are from
 | Register file | at most 30% of tile cell area | 9.4%, loop slack +83.9 ps at SS | -- | `make targets` |
 | Operand reach | 4 cycles to the farthest tile | -- | 4 stages to every tile, the farthest 561.3 um from the port | `make targets` |
 | Static IR drop | 3% a rail: 0.8% tile, 2.2% top | 0.17% VDD, 0.18% VSS | 0.97% VDD, 0.85% VSS | tile-route-02, top-route-06 |
-| DRC, LVS | clean | 0, pass | 0, pass (DRC on 405 of 2,021 windows) | tile-route-02, top-route-06 |
+| DRC, LVS | clean | 0, pass | top-route-06: 0, pass (DRC on 405 of 2,021 windows); top-route-07: 3 router violations on one clock net, route mend not finished, sign-off DRC not run | tile-route-02, top-route-06, top-route-07 |
 | Power | at 850 MHz on the workload | 5.50 mW (TT) | 101.9 mW (TT) | tile-route-02, top-route-06 |
 | Coverage | 90% of lines and branches | 99.4%, 99.1% | 99.7%, 99.6% | CI |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | 28 of 30, 16 of 20 | CI |
@@ -101,22 +103,29 @@ Timing is sign-off's unless the run says otherwise. Bench figures are from
 
 ## What is open
 
-- Hold at the top on 28 input paths (`top-route-06`): `scan_in` into the
-  tile chains' edge registers (-11.8 ps at FF) and the operand inputs into
-  their pin registers (-11.4 ps at FF). The operand inputs have at least
-  229 ps of setup at FF and room for hold buffers. The edge registers'
-  clock pins arrive about 100 ps after sign-off's reference register at
-  FF, behind a long clock wire. A trial of the mended ECO's edits, stopped
-  before routing, ended at -0.3 ps on `tile_scan_in[0]` (these paths had
-  29.6 ps of setup at SS on `top-route-04`), so the next fix is the edge
-  registers' clock at FF, in the ECO's clock step. The mended ECO (SDC read
-  again after the parasitics) has not been run through routing.
-- Flat timing at FF misses hold on the same input paths (-13.4 ps in func,
-  -14.5 ps in shift); hold inside the tiles passes.
-- The top's ECO route takes about 1 h 50 min at 12 threads, because every
-  scan input's net is routed again to avoid DRT-1231.
+- The top has no whole sign-off run on its latest result, `top-route-07`.
+  Its slack, clocks and electrical groups pass on the final database made
+  from the ECO's output; the rest of sign-off, flat timing and `make
+  targets` have not been run on it.
+- The ECO's detailed route on `top-route-07` left 3 violations on one clock
+  net, `clk_balance_net_987` (a short to VDD and to a tile on M6, and a V6
+  cut spacing): the clock step gave it a new load 56 um away, and the
+  incremental global route kept its old guides, so the router reached the
+  new pin off its guides. The route mend stage makes such nets anew and
+  routes them again; its first two attempts stopped on DRT-1231 at the
+  scan-enable pin of an untouched flop, and the stage now routes that pin's
+  net again as well. The mend's route walks the whole die, about as long as
+  the ECO's first iteration. The ECO itself should give a net whose pins
+  changed guides to every pin; it does not yet check that.
+- Hold at FF is +0.9 ps on `top-route-07`, on a register-to-register path
+  inside a checksum lane whose hold buffers were sized for +10 ps on
+  placement estimates.
+- The top's ECO route takes 2 h 35 min at 12 threads on `top-route-07`
+  (1 h 52 min on `top-route-06`), because every scan input's net is routed
+  again to avoid DRT-1231, and its stubborn-tile passes ran to the 64th
+  iteration on the last 3 violations.
 - Hold buffers at the top: 5,206 at the tree and 727 at global routing in
-  `top-route-04`, and 786 more in the ECO of `top-route-06`, above the few
+  `top-route-04`, and 521 more in the ECO of `top-route-07`, above the few
   thousand aimed at.
 - `make signoff` has not been run from a fresh clone. Release 1.0 is not
   cut (`doc/release.rst`).
