@@ -137,6 +137,14 @@ the route made faster; hold at SS and TT is the scan path from
 ``pin_data[30]``. Every input path into a pin register meets hold at every
 corner. Electrical passes its 13 items.
 
+``make gatesim-flat`` passes on the final netlist made from the ECO's
+output (which the mend does not change), with ``tile-route-02``'s in all 16
+places: 60 runs, 0 failed, 315 complete cases with 144,640 drain beats and
+8,130 status words compared, 2,071 s of runs in 699 s on 3 jobs, after
+299 s of Verilator and 263 s of compilation, beside the mend's route. ``make
+scan-shift-top`` on the same final netlists shifts all 38 chains
+(``scan-shift: PASS, 38 chains``), in about an hour of Icarus.
+
 Not run on this database: the rest of sign-off (DRC, LVS, routing, IR,
 power and the others), ``make flat-timing`` and ``make targets``. The
 three router violations of the ECO remain on this database, so its DRC is

@@ -98,8 +98,8 @@ Timing is sign-off's unless the run says otherwise. Bench figures are from
 | Power | at 850 MHz on the workload | 5.50 mW (TT) | 101.9 mW (TT) | tile-route-02, top-route-06 |
 | Coverage | 90% of lines and branches | 99.4%, 99.1% | 99.7%, 99.6% | CI |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | 28 of 30, 16 of 20 | CI |
-| Scan chains | about 2,500 flops at most | 2 x 1,751, shift passes on the final netlist | 6 x about 1,758 of its own; the 32 tile chains two flops longer with the edge registers; all 38 chains shift on top-route-06's final netlists | `make scan-shift-tile` (tile-route-02), `make scan-shift-top` (top-route-06) |
-| Netlists against the model | bit-exact | -- | `make gatesim-flat` passes on top-route-06 with tile-route-02 in all 16 places: 60 runs, 144,640 drain beats and 8,130 status words | top-route-06 |
+| Scan chains | about 2,500 flops at most | 2 x 1,751, shift passes on the final netlist | 6 x about 1,758 of its own; the 32 tile chains two flops longer with the edge registers; all 38 chains shift on top-route-07's final netlists | `make scan-shift-tile` (tile-route-02), `make scan-shift-top` (top-route-07) |
+| Netlists against the model | bit-exact | -- | `make gatesim-flat` passes on top-route-07's final netlist with tile-route-02's in all 16 places: 60 runs, 144,640 drain beats and 8,130 status words | top-route-07 |
 
 ## What is open
 
