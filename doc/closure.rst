@@ -337,13 +337,13 @@ misses hold only on input paths into pin registers (-11.8 ps at FF), as
 ``top-route-07`` is the ECO again on the same database, with the SDC read
 after the extracted parasitics and the port registers judged at FF as well
 as SS: the clock step moved 73 port registers onto 14 new leaves, and
-repair took 12 hold buffers out for setup and added 521 for hold. On the
-final database made from its output, before the route mend of its last
-three router violations, sign-off's slack, clocks and electrical groups
-pass: setup +5.6 ps at SS, hold +6.2 ps at SS, +3.7 ps at TT and +0.9 ps at
-FF, port skew 50.1 ps at SS, every input path into a pin register met at
-every corner (``runs/top-route-07.rst``). The rest of its sign-off has not
-been run.
+repair took 12 hold buffers out for setup and added 521 for hold. The
+route mend then routed its last three router violations away. On the
+mended final database sign-off's slack and electrical groups pass: setup
++6.6 ps at SS, hold +6.3 ps at SS, +3.8 ps at TT and +0.9 ps at FF, every
+input path into a pin register met at every corner; its clocks group
+passed before the mend, with port skew 50.1 ps at SS
+(``runs/top-route-07.rst``). The rest of its sign-off has not been run.
 
 Operand fan-out
 ~~~~~~~~~~~~~~~

@@ -238,7 +238,10 @@ in ``design.json`` (``test=NAME``), and model checks as ``make model``.
        judged at FF too: sign-off's slack, clocks and electrical groups
        pass on its output (hold +0.9 ps at FF), but its route left 3
        violations on one clock net whose new load lay outside its guides
-       (``runs/top-route-07.rst``). Open: ``make top-route-mend``, which
-       routes such nets again, had not finished its route, and the ECO
-       gives no net guides to a new pin by itself; the top's ECO route
-       took 1 h 52 min and 2 h 35 min
+       (``runs/top-route-07.rst``). ``make top-route-mend`` made that net
+       anew with guides to every pin and routed it again, with the net of
+       a scan-enable pin on which its first route stopped (DRT-1231), to 0
+       violations; slack passes on the result. Open: the ECO gives no net
+       guides to a new pin by itself, sign-off's DRC has not finished on
+       the mended database, and the top's ECO route took 1 h 52 min and
+       2 h 35 min, the mend's 1 h 36 min

@@ -294,14 +294,12 @@ sustained workload, which runs at 256 MACs a cycle. A tile uses 5.50 mW
 (``tile-route-02``), and the whole block 101.86 mW, 87.92 mW of it in the 16
 tiles (``top-route-06``).
 
-The top is not signed off. On ``top-route-07``, before the route mend of
-its last three router violations, sign-off's slack and clocks groups pass
-at every corner (hold +0.9 ps at FF, +3.7 ps at TT, +6.2 ps at SS), and
-the rest of its sign-off has not been run. Until a signed-off release, the
-views of ``gemm_top`` are those of ``top-route-06``, which missed hold by up
-to 11.8 ps at FF on paths from the operand and scan inputs into their pin
-registers, and an integration that relies on the input ports' hold should
-add margin on the core's side
+The top is not signed off. On ``top-route-07`` sign-off's slack group
+passes at every corner (hold +0.9 ps at FF, +3.8 ps at TT, +6.3 ps at SS),
+and the whole sign-off run has not been made. The committed views of
+``gemm_top`` are ``top-route-07``'s; until a signed-off release, an
+integration that relies on the input ports' hold, with 0.9 ps left inside
+the top at FF, should add margin on the core's side
 (*Blairmore-GEMM release 1.0*).
 
 The ``when`` condition of the kit's clock gates, described under Hand-off,

@@ -31,8 +31,7 @@ Level     Database                           Release run
 tile      ``tile-route-02`` (commit          SIGNOFF PASS, 29 checks passed, 5 not
           ``04bed38``)                       applicable
 top       ``top-route-07`` (ECO at commit    not run: this database has no whole
-          ``5ff0d2d`` on ``top-route-04``)   sign-off run, and its route mend had not
-                                             finished (see below)
+          ``5ff0d2d`` on ``top-route-04``)   sign-off run yet (see below)
 ========  =================================  =======================================
 
 The tile's release run read the same routed database as its recorded
@@ -44,12 +43,12 @@ database, compared as DEF.
 What is open
 ------------
 
-- The top's latest result, ``top-route-07``, passes sign-off's slack,
-  clocks and electrical groups on the final database made from its ECO's
-  output: setup +5.6 ps at SS, hold +0.9 ps at FF, port skew 50.1 ps. Its
-  ECO's detailed route left 3 violations on one clock net, and the route
-  mend that routes that net again had not finished; the rest of sign-off
-  has not been run on it (``runs/top-route-07.rst``).
+- The top's latest result, ``top-route-07``, passes sign-off's slack and
+  electrical groups on its mended final database (setup +6.6 ps at SS,
+  hold +0.9 ps at FF) and its clocks group before the mend (port skew
+  50.1 ps). Its ECO's detailed route left 3 violations on one clock net,
+  which the route mend routed away; the whole sign-off run and the release
+  run have not been made on it (``runs/top-route-07.rst``).
 - The last whole run of the top, on ``top-route-06``, was SIGNOFF OPEN: it
   missed hold on 28 input paths (-11.8 ps at FF), which ``top-route-07``'s
   ECO repaired, and passed every other check (``runs/top-route-06.rst``).

@@ -181,10 +181,10 @@ Overflow and DRC apply to routed runs only.
    * - top-route-07
      - 5ff0d2d (ECO), fb72db1 (route mend)
      - gemm_top
-     - ECO on top-route-04's routed database with the port registers judged at FF; 3 router violations on one clock net left for the route mend, which had not finished; slack, clocks and electrical pass in sign-off before the mend
-     - +5.6 (sign-off, SS)
+     - ECO on top-route-04's routed database with the port registers judged at FF, then the route mend of the ECO's 3 router violations on one clock net; slack and electrical pass in sign-off, clocks before the mend; no whole run
+     - +6.6 (sign-off, SS)
      - 0
-     - +0.9 (sign-off, FF); +6.2 (SS)
+     - +0.9 (sign-off, FF); +6.3 (SS)
      - 0
-     - 3 router markers on one net
+     - 0 router markers after the mend (3 after the ECO)
      - 10,432.3 (top's own cells, flow)

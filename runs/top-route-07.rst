@@ -9,10 +9,8 @@ edge registers sat near the mean, while at FF they were late behind a long
 clock wire. This run is the ECO stage again (``make top-eco``, flow at
 commit ``5ff0d2d``), then the new route mend stage (``make
 top-route-mend``), on ``top-route-04``'s routed database (``12_route.odb``),
-at 12 threads. The final stage and the GDS were made from the ECO's
-database before the mend, for the sign-off groups below; the mend had not
-finished when this record was written, and no whole sign-off run has been
-made on this run. Synthesis, floorplan, placement, the tree and the
+at 12 threads, then the final stage, the GDS, the top's views and
+sign-off's groups below. No whole sign-off run has been made on this run. Synthesis, floorplan, placement, the tree and the
 wires of every net that the ECO does not touch are ``top-route-04``'s; the
 tile is ``tile-route-02``.
 
@@ -97,20 +95,36 @@ did not touch (net ``scan_enable_0_376_out``). The database holds an access
 point for that pin, so the second took the stored points
 (``-no_pin_access``), and stopped on the same pin at the same place. The
 stage now routes that pin's net again after such a stop, and its next
-attempt was running when this record was written. Its first iterations
-walk the whole die: the one net and the scan-enable net take about as long
-as the ECO's first iteration (about 50 minutes for the first pass).
+attempt, with the clock net and the scan-enable net to route, routed
+clean: 462, 453, 453, 10 and 0 violations after its iterations, 1 h 36 min
+(peak 28.7 GB), every connected net with wires:
+
+.. code-block:: text
+
+   [WARNING FLW-0109] route mend: u_drain_collector/g_column\[0\].g_stage\[0\].data\[13\]$_DFF_P_/SE has no access point, net scan_enable_0_376_out is routed again
+   route mend: 0 violations after 2 attempts
+   final: setup WNS 4.5 ps, TNS 0.0 ps, hold WNS 0.9 ps, 334299 instances, cell area 66270.9 um2
+
+Its first iterations walk the whole die, so even two nets take about as
+long as the ECO's first iteration, and they leave some 450 violations
+around the rerouted nets before the fourth clears them.
 
 Sign-off
 --------
 
 ``signoff run signoff/gemm_top.toml --only slack,clocks,electrical -j 3
 --out build/signoff/gemm_top.quick07a``, on the final database made from
-the ECO's output before the mend (the mend reroutes one clock net of four
-edge registers and changes no connection): SIGNOFF FAIL with
-slack, clocks and electrical passing on every item, and one fail, the
-pending row ``gemm_top:slack`` under which nothing failed any more, which
-the run says to remove. Against ``top-route-06``'s whole run:
+the ECO's output before the mend: SIGNOFF FAIL with slack, clocks and
+electrical passing on every item, and one fail, the pending row
+``gemm_top:slack`` under which nothing failed any more, which the run says
+to remove. On the mended final database, ``--only
+drc,lvs,routing,slack,clocks,electrical -j 10 --out
+build/signoff/gemm_top.quick07b`` passes slack (30 of 30 items) and
+electrical (13 of 13), with setup +6.6 ps at SS, +119.6 ps at TT and
++176.1 ps at FF, hold +6.3 ps at SS, +3.8 ps at TT and +0.9 ps at FF, in
+func and shift. Its DRC, LVS, routing and clocks groups had not finished when this record
+was written. Against ``top-route-06``'s whole run
+(``quick07a``, before the mend):
 
 ==============================  ==================  ==================
 Figure                          top-route-06        top-route-07
@@ -145,12 +159,22 @@ places: 60 runs, 0 failed, 315 complete cases with 144,640 drain beats and
 scan-shift-top`` on the same final netlists shifts all 38 chains
 (``scan-shift: PASS, 38 chains``), in about an hour of Icarus.
 
-Not run on this database: the rest of sign-off (DRC, LVS, routing, IR,
-power and the others), ``make flat-timing`` and ``make targets``. The
-three router violations of the ECO remain on this database, so its DRC is
-expected to fail until the mend's route has finished.
+``make targets-top`` passes on the mended final database (7 targets; SLVT
+12,763 of 68,676 cells, 18.6%; aspect 1.1001; channels 11.874 to
+11.922 um; routing to M7; operand reach 4 stages). ``make views-top`` wrote
+the top's views from it; their LEF equals ``top-route-06``'s, and the
+Liberty views are committed anew. The mend changes no connection: the final
+netlist differs from the one made before the mend in the order of its
+lines only (the sorted lines are equal).
+
+``make flat-timing`` was running on the mended database when this record
+was written.
+
+Not run on this database: the rest of sign-off (IR, power, the bench and
+the others) and the release run.
 
 .. figure:: top-route-07.png
    :width: 70%
 
-   The routed top after the ECO, before the route mend, one colour a unit.
+   The routed top after the ECO, before the route mend (which reroutes two
+   nets), one colour a unit.

@@ -42,18 +42,18 @@ register that sign-off uses, and its clock step judges the port registers
 at FF as well as at SS: it moved 73 of them onto 14 new leaves, the tile
 chains' edge registers among them, which had been late at FF behind a long
 clock wire. Repair then took 12 hold buffers out for setup and added 521
-for hold. Sign-off's slack, clocks and electrical groups, run on the final
-database made from the ECO's output, pass every item: setup +5.6 ps at SS,
-hold +0.9 ps at FF, +3.7 ps at TT and +6.2 ps at SS, in func and shift,
-port skew 50.1 ps. The ECO's detailed route left 3 violations on one clock
-net, whose new load lay outside its route guides; the new route mend stage
-(`make top-route-mend`) makes that net anew and routes it again, and its
-route had not finished when these figures were written: its first two
-attempts stopped on DRT-1231 at an untouched scan-enable pin, which the
-stage now routes again too. No whole sign-off run has been made on
-`top-route-07`, so the top's other figures in this README are still those
-of `top-route-06` (`runs/top-route-06.rst`), whose whole run was SIGNOFF
-OPEN with 29 checks passed and hold open on 28 input paths. `signoff/pending`
+for hold. The ECO's detailed route left 3 violations on one clock net,
+whose new load lay outside its route guides; the new route mend stage
+(`make top-route-mend`) made that net anew and routed it again, with the
+net of an untouched scan-enable pin on which its first route had stopped
+(DRT-1231), to 0 violations. On the mended final database, sign-off's
+slack and electrical groups pass every item: setup +6.6 ps at SS, hold
++6.3 ps at SS, +3.8 ps at TT and +0.9 ps at FF, in func and shift; its
+clocks group passed on the database before the mend (port skew 50.1 ps).
+Its DRC, LVS, routing and clocks groups were still running when these figures were written. No whole sign-off run has been made on `top-route-07`, so the
+top's other figures in this README are still those of `top-route-06`
+(`runs/top-route-06.rst`), whose whole run was SIGNOFF OPEN with 29 checks
+passed and hold open on 28 input paths. `signoff/pending`
 lists what is open with its figure. The figures of `top-route-07` come from
 commit `fb72db1` (the ECO's flow is that of `5ff0d2d`), and those of
 `top-route-06` from commit `4ddaed7`.
@@ -80,8 +80,8 @@ Timing is sign-off's unless the run says otherwise. Bench figures are from
 
 | Target | Specification | Tile | Top | Run |
 |---|---|---|---|---|
-| Clock, setup | 1.176 ns (850 MHz) | +63.8 ps at SS func, +5.82 ns shift | +5.6 ps at SS func, +117.9 ps at TT, +176.2 ps at FF; +5.40 ns shift | tile-route-02, top-route-07 (sign-off's slack group, before the route mend) |
-| Hold | 8 ps uncertainty, 10 ps margin in the flow | +6.3 ps at FF, func and shift | +6.2 ps at SS, +3.7 ps at TT, +0.9 ps at FF, func and shift | tile-route-02, top-route-07 (the same) |
+| Clock, setup | 1.176 ns (850 MHz) | +63.8 ps at SS func, +5.82 ns shift | +6.6 ps at SS func, +119.6 ps at TT, +176.1 ps at FF; +5.40 ns shift | tile-route-02, top-route-07 (sign-off's slack group) |
+| Hold | 8 ps uncertainty, 10 ps margin in the flow | +6.3 ps at FF, func and shift | +6.3 ps at SS, +3.8 ps at TT, +0.9 ps at FF, func and shift | tile-route-02, top-route-07 (the same) |
 | Clock tree | port registers within 5% of the period; clock-pin slew 60 ps at TT | mean arrival 212.7 ps, port skew 12.4 ps, slew 35.9 ps, pass | mean arrival 631.9 ps at SS; port skew 50.1 ps (SS), 34.3 ps (TT), 44.9 ps (FF), pass; clock-pin slew 56.5 ps at TT, pass; register arrivals spread 109.1 ps at SS | tile-route-02, top-route-07 (sign-off's clocks group, before the route mend) |
 | Flat timing | the top with every tile's SPEF, both modes, SS and FF | -- | not run on top-route-07; on top-route-06: every loaded net annotated; SS passes in both modes (func setup +2.9 ps, hold +3.4 ps; shift hold +0.2 ps); at FF hold -13.4 ps in func and -14.5 ps in shift on the input paths; hold inside the tiles +6.9 ps (func) and +8.4 ps (shift) at FF | top-route-06 |
 | Throughput | 256 MACs a cycle | -- | 256 | bench `test=workload` |
@@ -90,11 +90,11 @@ Timing is sign-off's unless the run says otherwise. Bench figures are from
 | Utilization | tile 58% routed (57 to 59%) | 57.0% | -- (no target) | tile-route-02 |
 | Shape | tile square; top 1.1 : 1, channels at most 12 um | 86.67 um square (7,511.7 um2, goal at most 7,680) | 464.83 x 422.55 um (196,415 um2, goal at most 200,500), aspect 1.1001, channels 11.874 to 11.922 um | `make targets` |
 | Routing layers | tile M1 to M6; top M1 to M7, power M8 and M9 | M2 to M6 | M2 to M7, supply to M9 | `make targets` |
-| SLVT share | at most 35% of cells | 29.5% | 18.6% of its own cells (top-route-06) | `make targets` |
+| SLVT share | at most 35% of cells | 29.5% | 18.6% of its own cells (top-route-07) | `make targets` |
 | Register file | at most 30% of tile cell area | 9.4%, loop slack +83.9 ps at SS | -- | `make targets` |
 | Operand reach | 4 cycles to the farthest tile | -- | 4 stages to every tile, the farthest 561.3 um from the port | `make targets` |
 | Static IR drop | 3% a rail: 0.8% tile, 2.2% top | 0.17% VDD, 0.18% VSS | 0.97% VDD, 0.85% VSS | tile-route-02, top-route-06 |
-| DRC, LVS | clean | 0, pass | top-route-06: 0, pass (DRC on 405 of 2,021 windows); top-route-07: 3 router violations on one clock net, route mend not finished, sign-off DRC not run | tile-route-02, top-route-06, top-route-07 |
+| DRC, LVS | clean | 0, pass | top-route-06: 0, pass (DRC on 405 of 2,021 windows); top-route-07: 0 router violations after the route mend; sign-off DRC and LVS on it not finished | tile-route-02, top-route-06, top-route-07 |
 | Power | at 850 MHz on the workload | 5.50 mW (TT) | 101.9 mW (TT) | tile-route-02, top-route-06 |
 | Coverage | 90% of lines and branches | 99.4%, 99.1% | 99.7%, 99.6% | CI |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | 28 of 30, 16 of 20 | CI |
@@ -103,20 +103,18 @@ Timing is sign-off's unless the run says otherwise. Bench figures are from
 
 ## What is open
 
-- The top has no whole sign-off run on its latest result, `top-route-07`.
-  Its slack, clocks and electrical groups pass on the final database made
-  from the ECO's output; the rest of sign-off, flat timing and `make
-  targets` have not been run on it.
+- The top has no whole sign-off run on its latest result, `top-route-07`,
+  and no release run. Sign-off's DRC, LVS, routing and clocks groups on the mended
+  database were still running when this was written; IR, power, the bench
+  and the other checks have not been run on it.
 - The ECO's detailed route on `top-route-07` left 3 violations on one clock
-  net, `clk_balance_net_987` (a short to VDD and to a tile on M6, and a V6
-  cut spacing): the clock step gave it a new load 56 um away, and the
-  incremental global route kept its old guides, so the router reached the
-  new pin off its guides. The route mend stage makes such nets anew and
-  routes them again; its first two attempts stopped on DRT-1231 at the
-  scan-enable pin of an untouched flop, and the stage now routes that pin's
-  net again as well. The mend's route walks the whole die, about as long as
-  the ECO's first iteration. The ECO itself should give a net whose pins
-  changed guides to every pin; it does not yet check that.
+  net, `clk_balance_net_987`: the clock step gave it a new load 56 um away,
+  and the incremental global route kept its old guides, so the router
+  reached the new pin off its guides, over a tile's edge on M6. The route
+  mend stage routed it again clean, after a stop on DRT-1231 at an
+  untouched scan-enable pin; its route takes 1 h 36 min, since its first
+  iterations walk the whole die. The ECO itself should give a net whose
+  pins changed guides to every pin; it does not check that yet.
 - Hold at FF is +0.9 ps on `top-route-07`, on a register-to-register path
   inside a checksum lane whose hold buffers were sized for +10 ps on
   placement estimates.
