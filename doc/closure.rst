@@ -339,10 +339,11 @@ after the extracted parasitics and the port registers judged at FF as well
 as SS: the clock step moved 73 port registers onto 14 new leaves, and
 repair took 12 hold buffers out for setup and added 521 for hold. The
 route mend then routed its last three router violations away. On the
-mended final database sign-off's slack and electrical groups pass: setup
+mended final database sign-off's slack, clocks, electrical, LVS and
+routing groups pass: setup
 +6.6 ps at SS, hold +6.3 ps at SS, +3.8 ps at TT and +0.9 ps at FF, every
-input path into a pin register met at every corner; its clocks group
-passed before the mend, with port skew 50.1 ps at SS
+input path into a pin register met at every corner; port skew
+was 50.1 ps at SS before the mend
 (``runs/top-route-07.rst``). The rest of its sign-off has not been run.
 
 Operand fan-out

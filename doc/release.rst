@@ -43,19 +43,20 @@ database, compared as DEF.
 What is open
 ------------
 
-- The top's latest result, ``top-route-07``, passes sign-off's slack and
-  electrical groups on its mended final database (setup +6.6 ps at SS,
-  hold +0.9 ps at FF) and its clocks group before the mend (port skew
-  50.1 ps). Its ECO's detailed route left 3 violations on one clock net,
+- The top's latest result, ``top-route-07``, passes sign-off's slack,
+  clocks, electrical, LVS and routing groups on its mended final database
+  (setup +6.6 ps at SS, hold +0.9 ps at FF, port skew 50.1 ps before the
+  mend); its DRC had not finished. Its ECO's detailed route left 3 violations on one clock net,
   which the route mend routed away; the whole sign-off run and the release
   run have not been made on it (``runs/top-route-07.rst``).
 - The last whole run of the top, on ``top-route-06``, was SIGNOFF OPEN: it
   missed hold on 28 input paths (-11.8 ps at FF), which ``top-route-07``'s
   ECO repaired, and passed every other check (``runs/top-route-06.rst``).
-- Flat timing has not been run on ``top-route-07``. On ``top-route-06`` it
-  passed at SS in both modes and missed hold at FF on the same input paths
-  (-13.4 ps in func, -14.5 ps in shift); hold inside the tiles passed at
-  every corner.
+- Flat timing on ``top-route-07`` passes shift at SS and FF and misses
+  func by less than a picosecond: setup -0.3 ps at SS on ``scan_in[11]``
+  (its input budget counted from a tile register) and hold -0.6 ps at FF
+  on two tile outputs into the drain collector; hold inside the tiles
+  passes at every corner.
 - ``make signoff`` has not been run from a fresh clone on an empty build
   folder. The top's last build started from its pin stage on the
   floorplan and synthesis of the previous build, which the same commands

@@ -181,7 +181,7 @@ Overflow and DRC apply to routed runs only.
    * - top-route-07
      - 5ff0d2d (ECO), fb72db1 (route mend)
      - gemm_top
-     - ECO on top-route-04's routed database with the port registers judged at FF, then the route mend of the ECO's 3 router violations on one clock net; slack and electrical pass in sign-off, clocks before the mend; no whole run
+     - ECO on top-route-04's routed database with the port registers judged at FF, then the route mend of the ECO's 3 router violations on one clock net; slack, clocks, electrical, LVS and routing pass in sign-off; DRC unfinished, no whole run
      - +6.6 (sign-off, SS)
      - 0
      - +0.9 (sign-off, FF); +6.3 (SS)

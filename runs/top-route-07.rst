@@ -122,8 +122,8 @@ drc,lvs,routing,slack,clocks,electrical -j 10 --out
 build/signoff/gemm_top.quick07b`` passes slack (30 of 30 items) and
 electrical (13 of 13), with setup +6.6 ps at SS, +119.6 ps at TT and
 +176.1 ps at FF, hold +6.3 ps at SS, +3.8 ps at TT and +0.9 ps at FF, in
-func and shift. Its DRC, LVS, routing and clocks groups had not finished when this record
-was written. Against ``top-route-06``'s whole run
+func and shift; clocks (10 of 10), LVS (7 of 7) and routing (6 of 6) pass
+too, and its DRC had not finished when this record was written. Against ``top-route-06``'s whole run
 (``quick07a``, before the mend):
 
 ==============================  ==================  ==================
@@ -167,11 +167,33 @@ Liberty views are committed anew. The mend changes no connection: the final
 netlist differs from the one made before the mend in the order of its
 lines only (the sorted lines are equal).
 
-``make flat-timing`` was running on the mended database when this record
-was written.
+``make -k flat-timing`` on the mended database (the top's final netlist
+with every tile's, each with its SPEF; every loaded net annotated): shift
+passes at SS (hold +6.3 ps) and FF (hold +0.6 ps); func misses by less
+than a picosecond at both corners:
+
+=========  ===============  ===============  ==================
+Run        Setup            Hold             Hold inside tiles
+=========  ===============  ===============  ==================
+func SS    -0.3 ps          +6.3 ps          +22.6 ps
+func FF    +175.7 ps        -0.6 ps (2)      +6.9 ps
+shift SS   +5.39 ns         +6.3 ps          +30.0 ps
+shift FF   +5.63 ns         +0.6 ps          +8.4 ps
+=========  ===============  ===============  ==================
+
+The func SS setup miss is ``scan_in[11]`` into its edge register, the path
+that sign-off's slack group reads at +6.6 ps. Flat timing counts the input
+budget from a tile's register, ``u_tile_1_2/u_sequencer/second_row_q[0]``
+at 680.7 ps, because with the tiles' netlists loaded the registers' mean,
+and so the register nearest it, takes in the tiles' own registers; sign-off
+times the tiles by their views and counts from a top register about 7 ps
+earlier. The func FF hold misses are two tile outputs into the drain
+collector's first stage (``u_tile_3_2/chain_out_data[72]`` into
+``g_column[2].g_stage[0].data[72]``, -0.6 ps), which sign-off through the
+tiles' views reads above its +0.9 ps worst.
 
 Not run on this database: the rest of sign-off (IR, power, the bench and
-the others) and the release run.
+the others, DRC unfinished) and the release run.
 
 .. figure:: top-route-07.png
    :width: 70%

@@ -48,9 +48,9 @@ whose new load lay outside its route guides; the new route mend stage
 net of an untouched scan-enable pin on which its first route had stopped
 (DRT-1231), to 0 violations. On the mended final database, sign-off's
 slack and electrical groups pass every item: setup +6.6 ps at SS, hold
-+6.3 ps at SS, +3.8 ps at TT and +0.9 ps at FF, in func and shift; its
-clocks group passed on the database before the mend (port skew 50.1 ps).
-Its DRC, LVS, routing and clocks groups were still running when these figures were written. No whole sign-off run has been made on `top-route-07`, so the
++6.3 ps at SS, +3.8 ps at TT and +0.9 ps at FF, in func and shift, and
+so do its clocks (port skew 50.1 ps before the mend), LVS and routing
+groups; its DRC was still running when these figures were written. No whole sign-off run has been made on `top-route-07`, so the
 top's other figures in this README are still those of `top-route-06`
 (`runs/top-route-06.rst`), whose whole run was SIGNOFF OPEN with 29 checks
 passed and hold open on 28 input paths. `signoff/pending`
@@ -83,7 +83,7 @@ Timing is sign-off's unless the run says otherwise. Bench figures are from
 | Clock, setup | 1.176 ns (850 MHz) | +63.8 ps at SS func, +5.82 ns shift | +6.6 ps at SS func, +119.6 ps at TT, +176.1 ps at FF; +5.40 ns shift | tile-route-02, top-route-07 (sign-off's slack group) |
 | Hold | 8 ps uncertainty, 10 ps margin in the flow | +6.3 ps at FF, func and shift | +6.3 ps at SS, +3.8 ps at TT, +0.9 ps at FF, func and shift | tile-route-02, top-route-07 (the same) |
 | Clock tree | port registers within 5% of the period; clock-pin slew 60 ps at TT | mean arrival 212.7 ps, port skew 12.4 ps, slew 35.9 ps, pass | mean arrival 631.9 ps at SS; port skew 50.1 ps (SS), 34.3 ps (TT), 44.9 ps (FF), pass; clock-pin slew 56.5 ps at TT, pass; register arrivals spread 109.1 ps at SS | tile-route-02, top-route-07 (sign-off's clocks group, before the route mend) |
-| Flat timing | the top with every tile's SPEF, both modes, SS and FF | -- | not run on top-route-07; on top-route-06: every loaded net annotated; SS passes in both modes (func setup +2.9 ps, hold +3.4 ps; shift hold +0.2 ps); at FF hold -13.4 ps in func and -14.5 ps in shift on the input paths; hold inside the tiles +6.9 ps (func) and +8.4 ps (shift) at FF | top-route-06 |
+| Flat timing | the top with every tile's SPEF, both modes, SS and FF | -- | every loaded net annotated; shift passes at SS (hold +6.3 ps) and FF (hold +0.6 ps); func misses setup at SS by 0.3 ps (`scan_in[11]`, budget counted from a tile register) and hold at FF by 0.6 ps (two tile outputs into the drain collector); hold inside the tiles +6.9 ps (func) and +8.4 ps (shift) at FF | top-route-07 |
 | Throughput | 256 MACs a cycle | -- | 256 | bench `test=workload` |
 | Check time | at most 64 cycles | -- | 53, 56 for 4n + 1 beats | bench |
 | Cells | tile 53,200, top's own 39,600 planned | 30,444 synthesized | 50,972 synthesized, within 1.5 times the plan; 68,653 placed | tile-place-01, top-route-06 |
@@ -94,7 +94,7 @@ Timing is sign-off's unless the run says otherwise. Bench figures are from
 | Register file | at most 30% of tile cell area | 9.4%, loop slack +83.9 ps at SS | -- | `make targets` |
 | Operand reach | 4 cycles to the farthest tile | -- | 4 stages to every tile, the farthest 561.3 um from the port | `make targets` |
 | Static IR drop | 3% a rail: 0.8% tile, 2.2% top | 0.17% VDD, 0.18% VSS | 0.97% VDD, 0.85% VSS | tile-route-02, top-route-06 |
-| DRC, LVS | clean | 0, pass | top-route-06: 0, pass (DRC on 405 of 2,021 windows); top-route-07: 0 router violations after the route mend; sign-off DRC and LVS on it not finished | tile-route-02, top-route-06, top-route-07 |
+| DRC, LVS | clean | 0, pass | top-route-06: 0, pass (DRC on 405 of 2,021 windows); top-route-07: 0 router violations after the route mend, LVS pass, sign-off DRC not finished | tile-route-02, top-route-06, top-route-07 |
 | Power | at 850 MHz on the workload | 5.50 mW (TT) | 101.9 mW (TT) | tile-route-02, top-route-06 |
 | Coverage | 90% of lines and branches | 99.4%, 99.1% | 99.7%, 99.6% | CI |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | 28 of 30, 16 of 20 | CI |
@@ -104,9 +104,10 @@ Timing is sign-off's unless the run says otherwise. Bench figures are from
 ## What is open
 
 - The top has no whole sign-off run on its latest result, `top-route-07`,
-  and no release run. Sign-off's DRC, LVS, routing and clocks groups on the mended
-  database were still running when this was written; IR, power, the bench
-  and the other checks have not been run on it.
+  and no release run. On the mended database sign-off's slack, clocks,
+  electrical, LVS and routing groups pass; its DRC was still running when
+  this was written, and IR, power, the bench and the other checks have not
+  been run on it.
 - The ECO's detailed route on `top-route-07` left 3 violations on one clock
   net, `clk_balance_net_987`: the clock step gave it a new load 56 um away,
   and the incremental global route kept its old guides, so the router
@@ -115,6 +116,11 @@ Timing is sign-off's unless the run says otherwise. Bench figures are from
   untouched scan-enable pin; its route takes 1 h 36 min, since its first
   iterations walk the whole die. The ECO itself should give a net whose
   pins changed guides to every pin; it does not check that yet.
+- Flat timing on `top-route-07` misses func by less than a picosecond:
+  setup -0.3 ps at SS on `scan_in[11]`, because with the tiles' netlists
+  loaded the input budgets count from a tile register about 7 ps later
+  than sign-off's reference, and hold -0.6 ps at FF on two tile outputs
+  into the drain collector's first stage. Shift passes.
 - Hold at FF is +0.9 ps on `top-route-07`, on a register-to-register path
   inside a checksum lane whose hold buffers were sized for +10 ps on
   placement estimates.
