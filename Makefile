@@ -82,7 +82,7 @@ FLAT_TILE_SPEF ?= $(TILE)/final.spef
 .PHONY: flat-timing
 flat-timing: $(FLAT_RUNS)
 
-$(FLAT_DIR)/%.rpt: $(TOP)/final.odb $(TILE)/final.odb $(VARS_gemm_tile) scripts/flat_timing.tcl
+$(FLAT_DIR)/%.rpt: $(TOP)/final.odb $(TILE)/final.odb $(VARS_gemm_tile) scripts/flat_timing.tcl scripts/flat_load.tcl
 	@mkdir -p $(@D)
 	FLOW_VARS=$(VARS_gemm_tile) FLOW_HOME=$(FLOW_HOME) \
 	FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \

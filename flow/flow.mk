@@ -139,13 +139,58 @@ $(eval $(call flow_stage,gemm_top,eco,eco.tcl,$(TOP)/12_route.odb,$(TOP)/13_eco.
 # the tree stage can only estimate from placement. The route mend then routes
 # again the nets on which the ECO's detailed route left violations.
 $(eval $(call flow_stage,gemm_top,route_mend,route_mend.tcl,$(TOP)/13_eco.odb,$(TOP)/14_route_mend.odb,routing|route|mend,flow/unrouted.tcl flow/route_mend_route.tcl))
-TOP_FINAL_FROM ?= 14_route_mend
+# The flat mend then swaps top-level cells' threshold voltage where flat
+# timing, with every tile's own netlist and parasitics, misses what sign-off
+# through the tiles' views meets (flow/flat_mend.tcl, scripts/flat_mend.tcl).
+# Rounds, each in sessions of one corner and mode: hold at FF, setup at SS
+# on the hold round's swaps, then both at both corners on all swaps.
+FLAT_MEND = $(TOP)/flat_mend
+flat_mend_setting = $(shell sed -n 's/^set flat_mend($(1)) *\([^ ;]*\).*/\1/p' $(SETTINGS_gemm_top))
+$(eval $(call content_stamp,$(TOP)/stamps/flat_mend,flow/common.tcl flow/flat_mend.tcl scripts/flat_mend.tcl scripts/flat_load.tcl constraints/gemm_top.sdc,flat_mend,$(SETTINGS_gemm_top)))
+flat_mend_sta = FLOW_VARS=$(VARS_gemm_tile) FLOW_HOME=$(FLOW_HOME) \
+	FLAT_TOP_NETLIST=$(FLAT_MEND)/routed.v FLAT_TOP_SPEF=$(FLAT_MEND)/routed.spef \
+	FLAT_TILE_NETLIST=$(TILE)/final.v FLAT_TILE_SPEF=$(TILE)/final.spef
+# $(1) round, $(2) kind, $(3) mode, $(4) corner, $(5) margin, $(6) swaps in
+flat_mend_round = ( $(flat_mend_sta) FLAT_MODE=$(3) FLAT_CORNER=$(4) FLAT_MEND_KIND=$(2) \
+	FLAT_MEND_MARGIN=$(5) FLAT_MEND_IN='$(6)' FLAT_MEND_OUT=$(FLAT_MEND)/$(1)_$(3)_$(4).swaps \
+	sta -no_init -no_splash -exit scripts/flat_mend.tcl > $(FLAT_MEND)/$(1)_$(3)_$(4).log 2>&1; \
+	status=$$?; grep '^flat-mend\|^FAIL\|^Error' $(FLAT_MEND)/$(1)_$(3)_$(4).log; exit $$status )
+$(TOP)/15_flat_mend.odb: $(TOP)/14_route_mend.odb $(TOP)/stamps/flat_mend $(VARS_gemm_top) \
+		$(TILE)/final.v $(TILE)/final.spef $(VARS_gemm_tile)
+	@echo "== gemm_top flat_mend"
+	@rm -rf $(FLAT_MEND) && mkdir -p $(FLAT_MEND)
+	FLOW_HOME=$(FLOW_HOME) FLOW_VARS=$(VARS_gemm_top) FLOW_SETTINGS=$(SETTINGS_gemm_top) \
+	FLOW_SDC=$(FLOW_SDC_gemm_top) FLOW_IN=$< FLOW_OUT=$@ DESIGN_NAME=gemm_top FLAT_MEND_STEP=prepare \
+	FLAT_MEND_NETLIST=$(FLAT_MEND)/routed.v FLAT_MEND_SPEF=$(FLAT_MEND)/routed.spef \
+	$(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/flat_mend.tcl > $(FLAT_MEND)/prepare.log 2>&1
+	status=0; \
+	$(call flat_mend_round,1,hold,func,fast,$(call flat_mend_setting,hold_margin),) & one=$$!; \
+	$(call flat_mend_round,1,hold,shift,fast,$(call flat_mend_setting,hold_margin),) & two=$$!; \
+	wait $$one || status=1; wait $$two || status=1; exit $$status
+	status=0; \
+	$(call flat_mend_round,2,setup,func,slow,$(call flat_mend_setting,setup_margin),$(FLAT_MEND)/1_func_fast.swaps $(FLAT_MEND)/1_shift_fast.swaps) & one=$$!; \
+	$(call flat_mend_round,2,setup,shift,slow,$(call flat_mend_setting,setup_margin),$(FLAT_MEND)/1_func_fast.swaps $(FLAT_MEND)/1_shift_fast.swaps) & two=$$!; \
+	wait $$one || status=1; wait $$two || status=1; exit $$status
+	status=0; pids=; \
+	$(foreach mode,func shift,$(foreach corner,fast slow,$(call flat_mend_round,3,check,$(mode),$(corner),$(call flat_mend_setting,$(if $(filter fast,$(corner)),hold,setup)_margin),$(FLAT_MEND)/2_func_slow.swaps $(FLAT_MEND)/2_shift_slow.swaps) & pids="$$pids $$!"; )) \
+	for pid in $$pids; do wait $$pid || status=1; done; exit $$status
+	grep -v '^#' $(FLAT_MEND)/3_func_fast.swaps > $(FLAT_MEND)/swaps.txt
+	for run in func_slow shift_fast shift_slow; do \
+		grep -v '^#' $(FLAT_MEND)/3_$$run.swaps | cmp -s - $(FLAT_MEND)/swaps.txt || \
+		{ echo "flat mend: round 3 $$run read other swaps"; exit 1; }; done
+	FLOW_HOME=$(FLOW_HOME) FLOW_VARS=$(VARS_gemm_top) FLOW_SETTINGS=$(SETTINGS_gemm_top) \
+	FLOW_SDC=$(FLOW_SDC_gemm_top) FLOW_IN=$< FLOW_OUT=$@ DESIGN_NAME=gemm_top FLAT_MEND_STEP=apply \
+	FLAT_MEND_SWAPS=$(FLAT_MEND)/swaps.txt FLAT_MEND_SPEF=$(FLAT_MEND)/routed.spef \
+	$(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/flat_mend.tcl > $(@:.odb=.log) 2>&1 || \
+		{ tail -20 $(@:.odb=.log); exit 1; }
+	@grep '^flat mend' $(@:.odb=.log)
+TOP_FINAL_FROM ?= 15_flat_mend
 $(eval $(call flow_stage,gemm_top,final,final.tcl,$(TOP)/$(TOP_FINAL_FROM).odb,$(TOP)/final.odb,))
 
 $(TOP)/2_floorplan.odb: $(TILE_VIEWS)/gemm_tile.lef $(TILE_VIEWS)/gemm_tile_slow.lib $(TILE_VIEWS)/gemm_tile_fast.lib
 
 .PHONY: top-synth top-floorplan top-scan top-pins top-pdn top-global-place \
-	top-stitch top-repair top-place top-cts top-global-route top-hold-mend top-route top-eco top-route-mend top-final
+	top-stitch top-repair top-place top-cts top-global-route top-hold-mend top-route top-eco top-route-mend top-flat-mend top-final
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-scan: $(TOP)/3_scan.odb
@@ -161,6 +206,7 @@ top-hold-mend: $(TOP)/11_hold_mend.odb
 top-route: $(TOP)/12_route.odb
 top-eco: $(TOP)/13_eco.odb
 top-route-mend: $(TOP)/14_route_mend.odb
+top-flat-mend: $(TOP)/15_flat_mend.odb
 top-final: $(TOP)/final.odb
 
 # GDS

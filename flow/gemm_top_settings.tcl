@@ -116,6 +116,10 @@ set eco(scan_input_first) 1   ;# route every scan input's net again from the fir
 # names the nets to route again
 set mend(report)        eco_drc.rpt
 set mend(attempts)      3     ;# detailed routes, each after a pin without access (DRT-1231)
+# Flat mend after the route mend (flow/flat_mend.tcl): slack in ps that
+# flat timing must keep, each a little more than its check's limit of 0
+set flat_mend(hold_margin)  2
+set flat_mend(setup_margin) 1
 # Clock corrections ahead of the data repair (flow/eco_clock.tcl)
 set eco(tile_lead)         200   ;# ps at SS, late: cts(tile_lead) with the SDC's 5% derate
 set eco(tile_root)         tile_clkbuf_root

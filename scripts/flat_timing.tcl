@@ -4,52 +4,11 @@
 # (the tiles' nets stay unannotated), or a hold margin that the layout
 # misses (FLAT_HOLD_MARGIN=50 gives "hold slack ... is below 50 ps").
 
-foreach name {FLOW_VARS FLAT_CORNER FLAT_MODE FLAT_TOP_NETLIST FLAT_TOP_SPEF
-              FLAT_TILE_NETLIST FLAT_TILE_SPEF FLAT_REPORT} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        error "$name is not set"
-    }
+if {![info exists ::env(FLAT_REPORT)] || $::env(FLAT_REPORT) eq ""} {
+    error "FLAT_REPORT is not set"
 }
-foreach name {FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_TILE_NETLIST FLAT_TILE_SPEF} {
-    if {![file exists $::env($name)]} {
-        error "$name: no file $::env($name)"
-    }
-}
-set corner $::env(FLAT_CORNER)
-set mode $::env(FLAT_MODE)
 set hold_margin [expr {[info exists ::env(FLAT_HOLD_MARGIN)] ? $::env(FLAT_HOLD_MARGIN) : 0}]
-
-# Standard cells of one corner
-# One corner a session, so that no corner's clock latency leaks into another.
-source $::env(FLOW_VARS)
-set libraries [dict get {slow WC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES} $corner]
-foreach file $::env($libraries) {
-    read_liberty $file
-}
-
-# Netlists and constraints
-read_verilog $::env(FLAT_TILE_NETLIST)
-read_verilog $::env(FLAT_TOP_NETLIST)
-link_design gemm_top
-set ::SIGNOFF_MODE $mode
-set ::clock_tree_built 1
-
-# Parasitics, the tiles' under their instance paths
-read_spef $::env(FLAT_TOP_SPEF)
-set tiles [get_cells -filter "ref_name == gemm_tile"]
-if {[llength $tiles] != 16} {
-    error "found [llength $tiles] gemm_tile instances, not 16"
-}
-foreach tile $tiles {
-    read_spef -path [get_full_name $tile] $::env(FLAT_TILE_SPEF)
-}
-
-# Constraints after the parasitics: the port budgets count from the
-# register nearest the mean clock arrival, and that register is chosen when
-# the SDC is read. Read before the parasitics, it was one whose extracted
-# arrival lay about 20 ps from the mean, and input hold read 19.6 ps better
-# than sign-off's on top-route-06.
-read_sdc constraints/gemm_top.sdc
+source [file join [file dirname [info script]] flat_load.tcl]
 
 set report_file $::env(FLAT_REPORT)
 set failures {}

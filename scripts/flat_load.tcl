@@ -1,0 +1,49 @@
+# The flat design of the top for OpenSTA: every tile's own netlist and
+# parasitics under its instance path, one corner and one mode a session.
+# Sourced by flat_timing.tcl and flat_mend.tcl.
+
+foreach name {FLOW_VARS FLAT_CORNER FLAT_MODE FLAT_TOP_NETLIST FLAT_TOP_SPEF
+              FLAT_TILE_NETLIST FLAT_TILE_SPEF} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        error "$name is not set"
+    }
+}
+foreach name {FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_TILE_NETLIST FLAT_TILE_SPEF} {
+    if {![file exists $::env($name)]} {
+        error "$name: no file $::env($name)"
+    }
+}
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+
+# Standard cells of one corner
+# One corner a session, so that no corner's clock latency leaks into another.
+source $::env(FLOW_VARS)
+set libraries [dict get {slow WC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES} $corner]
+foreach file $::env($libraries) {
+    read_liberty $file
+}
+
+# Netlists and constraints
+read_verilog $::env(FLAT_TILE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design gemm_top
+set ::SIGNOFF_MODE $mode
+set ::clock_tree_built 1
+
+# Parasitics, the tiles' under their instance paths
+read_spef $::env(FLAT_TOP_SPEF)
+set tiles [get_cells -filter "ref_name == gemm_tile"]
+if {[llength $tiles] != 16} {
+    error "found [llength $tiles] gemm_tile instances, not 16"
+}
+foreach tile $tiles {
+    read_spef -path [get_full_name $tile] $::env(FLAT_TILE_SPEF)
+}
+
+# Constraints after the parasitics: the port budgets count from the
+# register nearest the mean clock arrival, and that register is chosen when
+# the SDC is read. Read before the parasitics, it was one whose extracted
+# arrival lay about 20 ps from the mean, and input hold read 19.6 ps better
+# than sign-off's on top-route-06.
+read_sdc constraints/gemm_top.sdc
