@@ -117,9 +117,10 @@ set eco(scan_input_first) 1   ;# route every scan input's net again from the fir
 set mend(report)        eco_drc.rpt
 set mend(attempts)      3     ;# detailed routes, each after a pin without access (DRT-1231)
 # Flat mend after the route mend (flow/flat_mend.tcl): slack in ps that
-# flat timing must keep, each a little more than its check's limit of 0
+# the flat rounds aim at, above flat timing's limit of 0 by more than the
+# 1.8 ps by which a swap moved the input budgets' reference register
 set flat_mend(hold_margin)  2
-set flat_mend(setup_margin) 1
+set flat_mend(setup_margin) 3
 # Clock corrections ahead of the data repair (flow/eco_clock.tcl)
 set eco(tile_lead)         200   ;# ps at SS, late: cts(tile_lead) with the SDC's 5% derate
 set eco(tile_root)         tile_clkbuf_root

@@ -46,4 +46,10 @@ foreach tile $tiles {
 # the SDC is read. Read before the parasitics, it was one whose extracted
 # arrival lay about 20 ps from the mean, and input hold read 19.6 ps better
 # than sign-off's on top-route-06.
+# A caller's changes to the netlist (flat_mend.tcl's swaps) go in before
+# the constraints, so that the reference register is chosen on the changed
+# design, as flat timing chooses it on the final netlist.
+if {[llength [info procs ::flat_before_constraints]]} {
+    ::flat_before_constraints
+}
 read_sdc constraints/gemm_top.sdc

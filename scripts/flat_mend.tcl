@@ -78,37 +78,44 @@ proc variants {master direction} {
     return $result
 }
 
+# The swaps of the rounds before go in before the constraints (see
+# flat_load.tcl): the swapped registers' clock pins move the registers'
+# mean, and with it the port budgets' reference, by up to 2 ps.
+proc flat_before_constraints {} {
+    global top_cells swaps swaps_in
+    # Top-level standard cells, the only ones that a swap may touch
+    set top_cells [dict create]
+    foreach cell [get_cells *] {
+        if {[get_property $cell ref_name] ne "gemm_tile"} {
+            dict set top_cells [get_full_name $cell] 1
+        }
+    }
+
+    # The swaps of the rounds before
+    set swaps [dict create]
+    foreach swap $swaps_in {
+        lassign $swap name old new
+        set cell [get_cells -quiet $name]
+        if {[llength $cell] != 1 || ![dict exists $top_cells $name]} {
+            error "swap of $name: no such top-level cell"
+        }
+        set current [get_property $cell ref_name]
+        if {[dict exists $swaps $name]} {
+            # The same swap from two sessions of the round before
+            if {[dict get $swaps $name] ne [list $old $new]} {
+                error "swap of $name: [dict get $swaps $name] and $old $new disagree"
+            }
+            continue
+        } elseif {$current ne $old} {
+            error "swap of $name: it is a $current, not a $old"
+        }
+        replace_cell $cell [lindex [get_lib_cells */$new] 0]
+        dict set swaps $name [list $old $new]
+    }
+}
+
 source [file join [file dirname [info script]] flat_load.tcl]
 
-# Top-level standard cells, the only ones that a swap may touch
-set top_cells [dict create]
-foreach cell [get_cells *] {
-    if {[get_property $cell ref_name] ne "gemm_tile"} {
-        dict set top_cells [get_full_name $cell] 1
-    }
-}
-
-# The swaps of the rounds before
-set swaps [dict create]
-foreach swap $swaps_in {
-    lassign $swap name old new
-    set cell [get_cells -quiet $name]
-    if {[llength $cell] != 1 || ![dict exists $top_cells $name]} {
-        error "swap of $name: no such top-level cell"
-    }
-    set current [get_property $cell ref_name]
-    if {[dict exists $swaps $name]} {
-        # The same swap from two sessions of the round before
-        if {[dict get $swaps $name] ne [list $old $new]} {
-            error "swap of $name: [dict get $swaps $name] and $old $new disagree"
-        }
-        continue
-    } elseif {$current ne $old} {
-        error "swap of $name: it is a $current, not a $old"
-    }
-    replace_cell $cell [lindex [get_lib_cells */$new] 0]
-    dict set swaps $name [list $old $new]
-}
 puts "flat-mend $mode $corner: [dict size $swaps] swaps read"
 set swaps_in_names [dict keys $swaps]
 
