@@ -18,10 +18,10 @@ gemm_top,core_area_um2,192600
 gemm_top,die_area_um2,196415
 gemm_top,excepted_endpoints,0
 gemm_top,exceptions,2
-gemm_top,hold_slack_ns,0.000912
+gemm_top,hold_slack_ns,0.003307
 gemm_top,period_ns,1.176
-gemm_top,power_mw,101.89
-gemm_top,setup_slack_ns,0.006591
+gemm_top,power_mw,101.889
+gemm_top,setup_slack_ns,0.007967
 gemm_top,synth_cells,50956
 gemm_top,timed_endpoints,48570
 gemm_top,wire_length_um,748141
