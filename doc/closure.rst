@@ -6,9 +6,13 @@ routed tile that sign-off passed. Its timing is set by the accumulate loop
 between the register file and the four lanes, which the requirements name
 as the tile's known risk. At the top the known risk is the operand stream,
 whose 256 bits arrive with 35% of a period left and must reach all 16
-tiles. Every tile figure here is from ``tile-route-02``, and every top
-figure from ``top-route-04`` unless it names ``top-route-06``, the ECO on
-``top-route-04``'s routed database. Neither top has passed sign-off.
+tiles. Every tile figure here is from ``tile-route-02``. The top that
+sign-off passed is ``top-route-08``: ``top-route-04``'s routed database
+after the ECO and route mend of ``top-route-07`` and the flat mend. Its
+sign-off figures (slack, clocks, IR drop, power) are given where they are
+named; the tables of paths, tree arrivals and area by unit come from our
+own sessions on ``top-route-04`` and were not made again on the later
+databases, whose placement and most wires are ``top-route-04``'s.
 
 Tile
 ----
@@ -320,12 +324,12 @@ left it at 4,040.0 um2.
 Top
 ---
 
-The top has not passed sign-off. Its figures here come from
-``top-route-04`` (flow at commit ``d83280f``), whose whole sign-off run
-passes setup at every corner and misses hold and port skew, as
-``runs/top-route-04.rst`` says. They show where the top stands, and
-they will move once the tiles' lead on the registers is set on routed
-parasitics.
+The tables below come from ``top-route-04`` (flow at commit
+``d83280f``), whose whole sign-off run passes setup at every corner and
+misses hold and port skew, as ``runs/top-route-04.rst`` says; the ECO
+stages that followed set the tiles' lead and the port registers' leaves on
+its routed parasitics and repaired hold, and the text after each table
+gives what sign-off read on the signed-off ``top-route-08``.
 
 ``top-route-06`` is the top's ECO on that routed database: it set the
 tiles' lead and moved 32 late port registers onto new leaves on the
@@ -344,7 +348,21 @@ routing groups pass: setup
 +6.6 ps at SS, hold +6.3 ps at SS, +3.8 ps at TT and +0.9 ps at FF, every
 input path into a pin register met at every corner; port skew
 was 50.1 ps at SS before the mend
-(``runs/top-route-07.rst``). The rest of its sign-off has not been run.
+(``runs/top-route-07.rst``). Its whole sign-off run then passed every
+check but DRC, which failed only on a pending row that nothing failed
+under any more.
+
+``top-route-08`` is ``top-route-07``'s mended database after the flat mend
+stage, which swapped 65 top-level cells between threshold-voltage flavours,
+no wire moved, where flat timing with every tile's netlist and parasitics
+missed or nearly missed what the views met (``runs/top-route-08.rst``).
+Its whole sign-off run gives SIGNOFF PASS: setup +8.0 ps at SS, +118.0 ps
+at TT and +176.2 ps at FF, hold +6.3 ps at SS, +3.8 ps at TT and +3.3 ps
+at FF, in func and shift; port skew 50.0 ps at SS, 35.4 ps at TT and
+45.1 ps at FF against 58.8 ps; the registers' mean arrival 631.8 ps at SS,
+492.5 ps at TT and 414.4 ps at FF, spread over 109.1 ps at SS; clock-pin
+slew 56.5 ps at TT. Flat timing passes in both modes at SS and FF (setup
++4.8 ps at SS, hold +0.6 ps at FF, +6.9 ps inside the tiles).
 
 Operand fan-out
 ~~~~~~~~~~~~~~~
@@ -427,8 +445,15 @@ registers' spread from 37 to 112 ps. That is the top's hold problem.
 The 520 port registers lie within 56.1 ps of the mean at SS, 56.5 ps at
 TT and 62.8 ps at FF, where five edge registers behind ``scan_in`` pass
 the 58.8 ps that sign-off allows. The worst clock-pin slew is 55.9 ps at
-TT, on a drain collector register, against 60 ps. The routed top holds
-6,975 hold buffers, 509.4 um2. The stages' reports count 5,206 inserted
+TT, on a drain collector register, against 60 ps. On the signed-off
+``top-route-08``, after the ECO's clock step moved 73 port registers onto
+new leaves, sign-off reads port skew of 50.0 ps at SS, 35.4 ps at TT and
+45.1 ps at FF, the registers' arrivals spread over 109.1 ps at SS (aimed
+at under 60 ps), and clock-pin slew of 56.5 ps at TT. The routed top holds
+6,975 hold buffers, 509.4 um2; the ECO of ``top-route-07`` added 521
+more and took 12 buffers out, so the signed-off top holds about 7,480,
+above the few thousand that the clock plan aimed at. The stages' reports
+on ``top-route-04`` count 5,206 inserted
 at the tree stage and 727 at global routing, and where the other 1,042
 came from was not traced. Of their strings, 2,032
 end in other logic, 2,025 at a flop's D pin, 1,496 at a scan input and
@@ -439,40 +464,41 @@ Static IR drop
 
 Sign-off solves each rail of the top with every instance's TT power on the
 workload, the tiles' included, fed at the 165 bump points that
-``signoff/gemm_top.toml`` lists. On ``top-route-04`` the worst drop is
-6.79 mV on VDD (0.97%) and 5.90 mV on VSS (0.84%), against the top's 2.2%.
-Both lie at (255.5, 65.6) um, at a long-wire clock buffer in the vertical
-channel between tile columns 1 and 2. With the tile's 0.17% and 0.18%,
-each rail stays under 1.2% of the 3% that the specification gives it.
+``signoff/gemm_top.toml`` lists. On ``top-route-08`` the worst drop is
+6.80 mV on VDD (0.97%) and 5.92 mV on VSS (0.85%), against the top's 2.2%
+(``top-route-04``: 6.79 mV and 5.90 mV). Both lie at (255.5, 65.6) um, at
+a long-wire clock buffer in the vertical channel between tile columns 1
+and 2. With the tile's 0.17% and 0.18%, each rail stays under 1.2% of the
+3% that the specification gives it.
 
-.. figure:: ../runs/top-route-04-ir-VDD.png
+.. figure:: ../runs/top-route-08-ir-VDD.png
    :width: 45%
 
-   Static IR drop on VDD, ``top-route-04``
+   Static IR drop on VDD, ``top-route-08``
 
-.. figure:: ../runs/top-route-04-ir-VSS.png
+.. figure:: ../runs/top-route-08-ir-VSS.png
    :width: 45%
 
-   Static IR drop on VSS, ``top-route-04``
+   Static IR drop on VSS, ``top-route-08``
 
 Power and area
 ~~~~~~~~~~~~~~
 
 Sign-off reads the power at TT on the bench's workload (1,642.9 ns at
-850 MHz) with the extracted parasitics. On ``top-route-04`` the top uses
-101.76 mW, of which the 16 tiles take 87.92 mW (86.4%) and the top's own
-cells 13.84 mW:
+850 MHz) with the extracted parasitics. On ``top-route-08`` the top uses
+101.89 mW, of which the 16 tiles take 87.92 mW (86.3%) and the top's own
+cells 13.97 mW (``top-route-04``: 101.76 mW):
 
 ===============================  ======  =====
 Group                            mW      Share
 ===============================  ======  =====
-16 tiles                         87.922  86.4%
-clock network, top               3.932   3.9%
-sequential, top                  3.653   3.6%
-combinational, top               6.257   6.1%
+16 tiles                         87.922  86.3%
+clock network, top               3.990   3.9%
+sequential, top                  3.644   3.6%
+combinational, top               6.333   6.2%
 ===============================  ======  =====
 
-The top's own 13.84 mW splits into 8.15 mW internal, 5.48 mW switching and
+The top's own 13.97 mW splits into 8.23 mW internal, 5.52 mW switching and
 0.21 mW leakage, which is part of each group above. Each tile counts with
 the power of its own sign-off run (5.50 mW on the same workload).
 
@@ -537,9 +563,10 @@ The tile's figures come from four sources, all on ``tile-route-02``
 The shift mode was not timed again here, and its sign-off figures are in
 the run record of ``tile-route-02``.
 
-The top's figures come from ``top-route-04`` (commit ``d83280f``): its
-whole sign-off run (IR drop, power, port skew and the figures that the
-record names), ``make targets-top``, and our own OpenSTA sessions on
+The top's sign-off figures (slack, clocks, IR drop, power) come from the
+whole sign-off run of ``top-route-08`` (commit ``76e16ed``), flat timing
+from ``make flat-timing`` on it, and the tables from ``top-route-04``
+(commit ``d83280f``): its whole sign-off run, ``make targets-top``, and our own OpenSTA sessions on
 ``build/flow/gemm_top/final.odb`` and ``final.spef``, one corner a
 session, in func, with the tile's Liberty view of that corner for each
 tile. Their mean register arrivals and port skew at FF agree with

@@ -151,8 +151,12 @@ in ``design.json`` (``test=NAME``), and model checks as ``make model``.
      - ``top-cts-trial-03`` (spread and hold buffers on the placed ``top-
        route-02`` database); ``top-route-03``; ``top-route-04``, where the
        tree stage left 649.5 to 686.6 ps but the routed registers spread
-       from 568 to 680 ps at SS and the tiles' tree came out 90 ps faster
-       (open)
+       from 568 to 680 ps at SS and the tiles' tree came out 90 ps faster;
+       the ECO of ``top-route-07`` set the tiles' lead and the late port
+       registers' leaves on the routed parasitics, and the signed-off
+       ``top-route-08`` has port skew 50.0 ps, a spread of 109.1 ps at SS
+       and about 7,480 hold buffers (the spread and the buffer count miss
+       the plan's aims: open)
    * - 17
      - ``rst_n`` enters at the middle of the south edge unregistered and
        reaches ``op_ready`` with -79.3 ps.
@@ -174,7 +178,9 @@ in ``design.json`` (``test=NAME``), and model checks as ``make model``.
      - ``make scan-shift-top`` (tile chains two flops longer); ``top-route-03``
        timing, where the registers in the array's corners were clocked late;
        ``top-route-04``, where setup passes and the edge registers still
-       miss hold from the tiles' early clock (open)
+       miss hold from the tiles' early clock; ``top-route-07``, whose ECO
+       moved them onto earlier leaves judged at FF, and ``top-route-08``,
+       where their paths pass at every corner, flat timing included
    * - 19
      - The operand port's pin registers sit earlier in the tree than the
        registers' mean (28 ``op_data`` endpoints, -37.2 ps), and port skew
@@ -183,14 +189,15 @@ in ``design.json`` (``test=NAME``), and model checks as ``make model``.
      - The port registers are on balanced leaves like every other register, so
        they sit at the mean that the budgets count from.
      - ``top-route-03``: no ``op_data`` input misses; port skew fails only on
-       the edge registers of case 18
+       the edge registers of case 18; ``top-route-08``: port skew 50.0 ps at
+       SS, 35.4 ps at TT, 45.1 ps at FF, against 58.8
    * - 20
      - Static IR drop reads 8.56% on VDD against 2.2%, because the 1.08 um
        strap halo cut the M5 straps over the first row beside each tile.
      - serious
      - A 0.5 um halo, inside the rows' cut, keeps those straps.
      - ``top-route-03`` ir (0.96% VDD, 0.97% VSS), with drop maps of both
-       rails
+       rails; ``top-route-08`` (0.97% VDD, 0.85% VSS, maps in its record)
    * - 21
      - Eleven slew misses at SS (533 ps at an output buffer) and 70.7 ps of
        clock-pin slew at TT on six operand-port registers.
@@ -212,7 +219,12 @@ in ``design.json`` (``test=NAME``), and model checks as ``make model``.
        but tile chain inputs miss hold by 12.3 ps at FF, where a tile's clock
        pin came 88 ps after its neighbour's. On ``top-route-04``, with the
        tiles' tree balanced, hold inside the tiles passes (+6.9 ps at FF,
-       +22.6 ps at SS)
+       +22.6 ps at SS). On ``top-route-07`` flat timing missed func by
+       -0.6 ps of hold at FF (tile outputs into the drain collector) and
+       -0.3 ps of setup at SS (``scan_in[11]``), which the views met; the
+       flat mend stage (``make top-flat-mend``) swaps top-level cells'
+       threshold voltage on those paths from flat timing itself, with no
+       wire moved (``runs/top-route-08.rst``)
    * - 23
      - The ECO stages don't work: the tile's stopped on DRT-1231 and the top's
        had never run.
@@ -241,7 +253,10 @@ in ``design.json`` (``test=NAME``), and model checks as ``make model``.
        (``runs/top-route-07.rst``). ``make top-route-mend`` made that net
        anew with guides to every pin and routed it again, with the net of
        a scan-enable pin on which its first route stopped (DRT-1231), to 0
-       violations; slack passes on the result. Open: the ECO gives no net
-       guides to a new pin by itself, sign-off's DRC has not finished on
-       the mended database, and the top's ECO route took 1 h 52 min and
-       2 h 35 min, the mend's 1 h 36 min
+       violations; its whole sign-off run passes every check, DRC 0 on its
+       405 windows. The flat mend (``make top-flat-mend``) then mended
+       flat timing's last misses without moving a wire, and
+       ``top-route-08`` gives SIGNOFF PASS (``runs/top-route-08.rst``).
+       Open: the ECO gives no net guides to a new pin by itself, and the
+       top's ECO route took 1 h 52 min and 2 h 35 min, the mend's
+       1 h 36 min

@@ -291,16 +291,16 @@ Power figures and known limitations
 
 Sign-off measures power at TT and 850 MHz with the activity of the bench's
 sustained workload, which runs at 256 MACs a cycle. A tile uses 5.50 mW
-(``tile-route-02``), and the whole block 101.86 mW, 87.92 mW of it in the 16
-tiles (``top-route-06``).
+(``tile-route-02``), and the whole block 101.89 mW, 87.92 mW of it in the 16
+tiles (``top-route-08``).
 
-The top is not signed off. On ``top-route-07`` sign-off's slack group
-passes at every corner (hold +0.9 ps at FF, +3.8 ps at TT, +6.3 ps at SS),
-and the whole sign-off run has not been made. The committed views of
-``gemm_top`` are ``top-route-07``'s; until a signed-off release, an
-integration that relies on the input ports' hold, with 0.9 ps left inside
-the top at FF, should add margin on the core's side
-(*Blairmore-GEMM release 1.0*).
+Both levels are signed off (``tile-route-02``, ``top-route-08``). Hold
+inside the block is small at FF: sign-off's worst there is +3.3 ps, and
+flat timing's +0.6 ps, both on paths between the block's own registers;
+every input path meets hold at every corner. The committed views
+of ``gemm_top`` are ``top-route-08``'s. Known misses of the project's own
+targets, which sign-off's limits do not bind, are listed in
+*Blairmore-GEMM release 1.0*, What is open.
 
 The ``when`` condition of the kit's clock gates, described under Hand-off,
 affects every timing run of the shift mode. Scan capture at 850 MHz

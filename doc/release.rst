@@ -1,10 +1,12 @@
 Blairmore-GEMM release 1.0
 ==========================
 
-Release 1.0 is not cut yet. The tile ``gemm_tile`` meets the release bars,
-and the top ``gemm_top`` does not, so this page gives what a release
-would contain, what each level's release run gave, and what stands
-between the top and release.
+Release 1.0 is the design of commit ``24821b2``: both levels signed off,
+and ``signoff run --release`` at each level on the databases that that
+commit's ``make`` builds. The commits after it change documentation and
+run records only; the RTL, benches, constraints, flow scripts, sign-off
+configurations, committed views and ``runs/signoff.csv`` are those of
+``24821b2``.
 
 Contents
 --------
@@ -22,44 +24,51 @@ what the core's side must meet.
 Release runs
 ------------
 
-``signoff run --release`` is the whole sign-off run with the release bars,
-under which nothing may stay open.
+``signoff run signoff/NAME.toml --release`` is the whole sign-off run
+with the release bars, under which nothing may stay open, and whose
+figures must lie within the record's tolerance of ``runs/signoff.csv``.
+Both were run on commit ``24821b2`` side by side, the top at 11 jobs and
+the tile at 3. ``.ci/run`` passed on a clean clone of the same commit
+(44 min 38 s, beside the release runs).
 
 ========  =================================  =======================================
 Level     Database                           Release run
 ========  =================================  =======================================
 tile      ``tile-route-02`` (commit          SIGNOFF PASS, 29 checks passed, 5 not
-          ``04bed38``)                       applicable
-top       ``top-route-07`` (ECO at commit    not run: this database has no whole
-          ``5ff0d2d`` on ``top-route-04``)   sign-off run yet (see below)
+          ``04bed38``)                       applicable; 27 min at 3 jobs
+top       ``top-route-08`` (flat mend at     SIGNOFF PASS, 31 checks passed, 3 not
+          ``76e16ed`` on ``top-route-07``)   applicable; 1 h 6 min at 11 jobs
 ========  =================================  =======================================
 
-The tile's release run read the same routed database as its recorded
-sign-off run, and its figures equal those of ``runs/tile-route-02.rst``
-(the record check passed). The tile's tree and global-route stages have
-since been run again on the flow of ``d83280f`` and gave the same
-database, compared as DEF.
+The figures of the README's targets table are those of each level's
+recorded sign-off run (``runs/tile-route-02.rst``,
+``runs/top-route-08.rst``), which the release runs matched within the
+record's tolerance. Besides sign-off, on ``top-route-08``: ``make
+flat-timing`` passes in both modes at SS and FF, ``make gatesim-flat``
+passes (60 runs, 144,640 drain beats and 8,130 status words against the
+model's cases), ``make scan-shift-top`` shifts all 38 chains, and ``make
+targets-top`` passes.
 
 What is open
 ------------
 
-- The top's latest result, ``top-route-07``, passes sign-off's slack,
-  clocks, electrical, LVS and routing groups on its mended final database
-  (setup +6.6 ps at SS, hold +0.9 ps at FF, port skew 50.1 ps before the
-  mend); its DRC had not finished. Its ECO's detailed route left 3 violations on one clock net,
-  which the route mend routed away; the whole sign-off run and the release
-  run have not been made on it (``runs/top-route-07.rst``).
-- The last whole run of the top, on ``top-route-06``, was SIGNOFF OPEN: it
-  missed hold on 28 input paths (-11.8 ps at FF), which ``top-route-07``'s
-  ECO repaired, and passed every other check (``runs/top-route-06.rst``).
-- Flat timing on ``top-route-07`` passes shift at SS and FF and misses
-  func by less than a picosecond: setup -0.3 ps at SS on ``scan_in[11]``
-  (its input budget counted from a tile register) and hold -0.6 ps at FF
-  on two tile outputs into the drain collector; hold inside the tiles
-  passes at every corner.
+The release goes out with these known misses of the project's own aims,
+none of which a sign-off limit or a requirement's bound binds:
+
+- The top's register arrivals spread over 109.1 ps at SS, against the
+  60 ps that the clock plan aimed at, and the top holds about 7,480 hold
+  buffers, against a few thousand aimed at. Sign-off's port skew (50.0 ps
+  against 58.8), clock-pin slew (56.5 ps against 60) and hold (+3.3 ps at
+  FF) pass.
+- Hold at FF is small inside the top: +3.3 ps in sign-off and +0.6 ps in
+  flat timing, on paths between the block's own registers.
 - ``make signoff`` has not been run from a fresh clone on an empty build
-  folder. The top's last build started from its pin stage on the
-  floorplan and synthesis of the previous build, which the same commands
-  give again (the floorplan was compared as DEF). ``top-route-06``'s ECO
-  route was finished by hand from the stage's saved database;
-  ``top-route-07``'s ECO ran whole under ``make top-eco``.
+  folder. ``top-route-08`` was built by ``make``'s stages across sessions:
+  the top from its pin stage on the floorplan and synthesis of the build
+  before (which the same commands give again; the floorplan was compared
+  as DEF), ``top-route-04``'s detailed route, then the ECO, the route mend
+  and the flat mend of later commits. The tile's tree and global-route
+  stages have been run again on the flow of ``d83280f`` and gave the same
+  database, compared as DEF.
+- The ECO gives no route guide to a new pin on a net whose pins changed;
+  the route mend stage mends that after it.

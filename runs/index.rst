@@ -181,10 +181,20 @@ Overflow and DRC apply to routed runs only.
    * - top-route-07
      - 5ff0d2d (ECO), fb72db1 (route mend)
      - gemm_top
-     - ECO on top-route-04's routed database with the port registers judged at FF, then the route mend of the ECO's 3 router violations on one clock net; slack, clocks, electrical, LVS and routing pass in sign-off; DRC unfinished, no whole run
+     - ECO on top-route-04's routed database with the port registers judged at FF, then the route mend of the ECO's 3 router violations on one clock net; whole sign-off run passes every check, DRC failing only on its stale pending row; flat timing misses func by 0.6 ps
      - +6.6 (sign-off, SS)
      - 0
      - +0.9 (sign-off, FF); +6.3 (SS)
      - 0
-     - 0 router markers after the mend (3 after the ECO)
-     - 10,432.3 (top's own cells, flow)
+     - 0 router markers after the mend (3 after the ECO); DRC 0
+     - 9,932.8 (top's own cells, sign-off)
+   * - top-route-08
+     - 76e16ed
+     - gemm_top
+     - flat mend on top-route-07's mended database (65 threshold-voltage swaps, no wire moved); whole sign-off run SIGNOFF PASS, 30 checks; flat timing passes in both modes at SS and FF
+     - +8.0 (sign-off, SS)
+     - 0
+     - +3.3 (sign-off, FF); +6.3 (SS)
+     - 0
+     - 0 router markers; DRC 0
+     - 9,932.8 (top's own cells, sign-off)

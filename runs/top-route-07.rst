@@ -192,8 +192,26 @@ collector's first stage (``u_tile_3_2/chain_out_data[72]`` into
 ``g_column[2].g_stage[0].data[72]``, -0.6 ps), which sign-off through the
 tiles' views reads above its +0.9 ps worst.
 
-Not run on this database: the rest of sign-off (IR, power, the bench and
-the others, DRC unfinished) and the release run.
+Whole sign-off run
+------------------
+
+``signoff run signoff/gemm_top.toml -j 12 --record`` on the mended final
+database (commit ``fb38ac4``, 1 h 0 min): SIGNOFF FAIL with 29 checks
+passed, and one item failed, in DRC: the pending row ``gemm_top:drc``,
+under which nothing failed any more, which the run says to remove. The
+deck itself found 0 violations on its 405 of the die's 2,021 windows
+(180,621 markers in 18 rules that stock blocks break too, not judged), and
+the GDS holds every wire, via, pin and cell of the database. The row is
+gone since commit ``0e7b447``. Its other figures: bench, equivalence,
+coverage (99.7% of lines, 99.6% of branches), mutants (28 of 30, 16 of 20
+in control), crossings, gate-level simulation, LVS and routing pass; static
+IR drop 0.97% on VDD and 0.85% on VSS (at most 2.2%); power 101.9 mW at TT
+on the workload (the top's own cells 14.0 mW: clock 3.99 mW, sequential
+3.64 mW, combinational 6.33 mW, of which leakage 0.21 mW; the 16 tiles
+87.9 mW); slack and clocks as in ``quick07b`` above, port skew 50.0 ps at
+SS, 35.4 ps at TT and 45.1 ps at FF. Its figures were written to
+``runs/signoff.csv``. The release run was not made on this database, since
+``top-route-08`` changes it.
 
 .. figure:: top-route-07.png
    :width: 70%

@@ -11,7 +11,7 @@ port, the checksum lanes, the comparator and the recompute sequencer.
 
 ![Routed top](runs/top-route-07.png)
 
-The routed top after its ECO (`runs/top-route-07.rst`), one colour a unit:
+The routed top after its ECO (`runs/top-route-07.rst`; the flat mend of `top-route-08` changes only cells' threshold-voltage layers), one colour a unit:
 the 16 tiles (red) with 11.9 um channels, the two checksum lanes (blue,
 orange) and the operand port, router and trunk registers in the west strip,
 and the drain collector (purple) and comparator (brown) in the south strip.
@@ -25,38 +25,33 @@ with the test or run that covers each. `doc/integration.rst` gives what
 chip integration needs: pins, budgets, clock, reset, power and scan,
 `doc/closure.rst` the analyses of the known risks (register-file loop,
 operand fan-out, clock trees, IR drop, power and area), and
-`doc/release.rst` the state of release 1.0.
+`doc/release.rst` release 1.0.
 
 ## Status
 
-The tile is signed off: `signoff run signoff/gemm_tile.toml` gives SIGNOFF
-PASS on its routed GDS on the specification's 58% outline (die 7,511.7 um2
-against a goal of at most 7,680; `runs/tile-route-02.rst`), and so does
-its release run (`signoff run --release`).
+Both levels are signed off. The tile: `signoff run signoff/gemm_tile.toml`
+gives SIGNOFF PASS on its routed GDS on the specification's 58% outline
+(die 7,511.7 um2 against a goal of at most 7,680; `runs/tile-route-02.rst`).
+The top: `signoff run signoff/gemm_top.toml -j 12 --record` gives SIGNOFF
+PASS, 30 checks passed, on `top-route-08` (`runs/top-route-08.rst`, commit
+`76e16ed`), and `make flat-timing` passes in func and shift at SS and FF.
+Release 1.0 is the design of commit `24821b2`: `signoff run --release`
+gives SIGNOFF PASS at both levels on it (the tile 29 checks, the top 31,
+nothing open; *Blairmore-GEMM release 1.0*), and the
+targets table below gives the figures of the recorded runs that the
+release runs matched. Later commits change documentation and records only.
 
-The top is not signed off. Its latest result, `top-route-07`
-(`runs/top-route-07.rst`), is the top's ECO stage (flow at commit `5ff0d2d`)
-on the routed database of `top-route-04`. The ECO now reads the SDC again
-after the extracted parasitics, so its input budgets count from the
-register that sign-off uses, and its clock step judges the port registers
-at FF as well as at SS: it moved 73 of them onto 14 new leaves, the tile
-chains' edge registers among them, which had been late at FF behind a long
-clock wire. Repair then took 12 hold buffers out for setup and added 521
-for hold. The ECO's detailed route left 3 violations on one clock net,
-whose new load lay outside its route guides; the new route mend stage
-(`make top-route-mend`) made that net anew and routed it again, with the
-net of an untouched scan-enable pin on which its first route had stopped
-(DRT-1231), to 0 violations. On the mended final database, sign-off's
-slack and electrical groups pass every item: setup +6.6 ps at SS, hold
-+6.3 ps at SS, +3.8 ps at TT and +0.9 ps at FF, in func and shift, and
-so do its clocks (port skew 50.1 ps before the mend), LVS and routing
-groups; its DRC was still running when these figures were written. No whole sign-off run has been made on `top-route-07`, so the
-top's other figures in this README are still those of `top-route-06`
-(`runs/top-route-06.rst`), whose whole run was SIGNOFF OPEN with 29 checks
-passed and hold open on 28 input paths. `signoff/pending`
-lists what is open with its figure. The figures of `top-route-07` come from
-commit `fb72db1` (the ECO's flow is that of `5ff0d2d`), and those of
-`top-route-06` from commit `4ddaed7`.
+`top-route-08` is the top's whole build as `make` runs it: `top-route-04`'s
+floorplan, placement, tree and route (flow at commit `d83280f`); the ECO
+of `top-route-07` (`make top-eco`, flow at `5ff0d2d`), which set the tiles'
+clock lead and moved 73 late port registers onto new leaves on the
+extracted parasitics, then repaired setup and hold with 521 hold buffers;
+the route mend (`make top-route-mend`), which routed the ECO's three last
+router violations away; and the flat mend (`make top-flat-mend`), which
+swapped 65 top-level cells between threshold-voltage flavours, no wire
+moved, where flat timing with every tile's netlist and parasitics missed
+or nearly missed what sign-off through the tiles' views met. `signoff/pending`
+is empty.
 
 `make handoff` writes each level's views for integration into
 `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlist, and the SPEF
@@ -80,59 +75,49 @@ Timing is sign-off's unless the run says otherwise. Bench figures are from
 
 | Target | Specification | Tile | Top | Run |
 |---|---|---|---|---|
-| Clock, setup | 1.176 ns (850 MHz) | +63.8 ps at SS func, +5.82 ns shift | +6.6 ps at SS func, +119.6 ps at TT, +176.1 ps at FF; +5.40 ns shift | tile-route-02, top-route-07 (sign-off's slack group) |
-| Hold | 8 ps uncertainty, 10 ps margin in the flow | +6.3 ps at FF, func and shift | +6.3 ps at SS, +3.8 ps at TT, +0.9 ps at FF, func and shift | tile-route-02, top-route-07 (the same) |
-| Clock tree | port registers within 5% of the period; clock-pin slew 60 ps at TT | mean arrival 212.7 ps, port skew 12.4 ps, slew 35.9 ps, pass | mean arrival 631.9 ps at SS; port skew 50.1 ps (SS), 34.3 ps (TT), 44.9 ps (FF), pass; clock-pin slew 56.5 ps at TT, pass; register arrivals spread 109.1 ps at SS | tile-route-02, top-route-07 (sign-off's clocks group, before the route mend) |
-| Flat timing | the top with every tile's SPEF, both modes, SS and FF | -- | every loaded net annotated; shift passes at SS (hold +6.3 ps) and FF (hold +0.6 ps); func misses setup at SS by 0.3 ps (`scan_in[11]`, budget counted from a tile register) and hold at FF by 0.6 ps (two tile outputs into the drain collector); hold inside the tiles +6.9 ps (func) and +8.4 ps (shift) at FF | top-route-07 |
+| Clock, setup | 1.176 ns (850 MHz) | +63.8 ps at SS func, +5.82 ns shift | +8.0 ps at SS func, +118.0 ps at TT, +176.2 ps at FF; +5.40 ns shift | tile-route-02, top-route-08 |
+| Hold | 8 ps uncertainty, 10 ps margin in the flow | +6.3 ps at FF, func and shift | +6.3 ps at SS, +3.8 ps at TT, +3.3 ps at FF, func and shift | tile-route-02, top-route-08 |
+| Clock tree | port registers within 5% of the period; clock-pin slew 60 ps at TT | mean arrival 212.7 ps, port skew 12.4 ps, slew 35.9 ps, pass | mean arrival 631.8 ps at SS; port skew 50.0 ps (SS), 35.4 ps (TT), 45.1 ps (FF), pass; clock-pin slew 56.5 ps at TT, pass; register arrivals spread 109.1 ps at SS, against the 60 ps aimed at | tile-route-02, top-route-08 |
+| Flat timing | the top with every tile's SPEF, both modes, SS and FF | -- | every loaded net annotated; passes: func setup +4.8 ps at SS, hold +0.6 ps at FF; shift hold +6.3 ps at SS and +0.6 ps at FF; hold inside the tiles +6.9 ps (func) and +8.4 ps (shift) at FF | top-route-08 (`make flat-timing`) |
 | Throughput | 256 MACs a cycle | -- | 256 | bench `test=workload` |
 | Check time | at most 64 cycles | -- | 53, 56 for 4n + 1 beats | bench |
-| Cells | tile 53,200, top's own 39,600 planned | 30,444 synthesized | 50,972 synthesized, within 1.5 times the plan; 68,653 placed | tile-place-01, top-route-06 |
+| Cells | tile 53,200, top's own 39,600 planned | 30,444 synthesized | 50,972 synthesized, within 1.5 times the plan; 68,676 placed | tile-place-01, top-route-08 |
 | Utilization | tile 58% routed (57 to 59%) | 57.0% | -- (no target) | tile-route-02 |
 | Shape | tile square; top 1.1 : 1, channels at most 12 um | 86.67 um square (7,511.7 um2, goal at most 7,680) | 464.83 x 422.55 um (196,415 um2, goal at most 200,500), aspect 1.1001, channels 11.874 to 11.922 um | `make targets` |
 | Routing layers | tile M1 to M6; top M1 to M7, power M8 and M9 | M2 to M6 | M2 to M7, supply to M9 | `make targets` |
-| SLVT share | at most 35% of cells | 29.5% | 18.6% of its own cells (top-route-07) | `make targets` |
+| SLVT share | at most 35% of cells | 29.5% | 18.6% of its own cells (top-route-08) | `make targets` |
 | Register file | at most 30% of tile cell area | 9.4%, loop slack +83.9 ps at SS | -- | `make targets` |
 | Operand reach | 4 cycles to the farthest tile | -- | 4 stages to every tile, the farthest 561.3 um from the port | `make targets` |
-| Static IR drop | 3% a rail: 0.8% tile, 2.2% top | 0.17% VDD, 0.18% VSS | 0.97% VDD, 0.85% VSS | tile-route-02, top-route-06 |
-| DRC, LVS | clean | 0, pass | top-route-06: 0, pass (DRC on 405 of 2,021 windows); top-route-07: 0 router violations after the route mend, LVS pass, sign-off DRC not finished | tile-route-02, top-route-06, top-route-07 |
-| Power | at 850 MHz on the workload | 5.50 mW (TT) | 101.9 mW (TT) | tile-route-02, top-route-06 |
-| Coverage | 90% of lines and branches | 99.4%, 99.1% | 99.7%, 99.6% | CI |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | 28 of 30, 16 of 20 | CI |
-| Scan chains | about 2,500 flops at most | 2 x 1,751, shift passes on the final netlist | 6 x about 1,758 of its own; the 32 tile chains two flops longer with the edge registers; all 38 chains shift on top-route-07's final netlists | `make scan-shift-tile` (tile-route-02), `make scan-shift-top` (top-route-07) |
-| Netlists against the model | bit-exact | -- | `make gatesim-flat` passes on top-route-07's final netlist with tile-route-02's in all 16 places: 60 runs, 144,640 drain beats and 8,130 status words | top-route-07 |
+| Static IR drop | 3% a rail: 0.8% tile, 2.2% top | 0.17% VDD, 0.18% VSS | 0.97% VDD, 0.85% VSS | tile-route-02, top-route-08 |
+| DRC, LVS | clean | 0, pass | 0, pass (DRC on 405 of 2,021 windows; 0 router violations) | tile-route-02, top-route-08 |
+| Power | at 850 MHz on the workload | 5.50 mW (TT) | 101.9 mW (TT) | tile-route-02, top-route-08 |
+| Coverage | 90% of lines and branches | 99.4%, 99.1% | 99.7%, 99.6% | CI, top-route-08 |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | 28 of 30, 16 of 20 | CI, top-route-08 |
+| Scan chains | about 2,500 flops at most | 2 x 1,751, shift passes on the final netlist | 6 x about 1,758 of its own; the 32 tile chains two flops longer with the edge registers; all 38 chains shift on top-route-08's final netlists | `make scan-shift-tile` (tile-route-02), `make scan-shift-top` (top-route-08) |
+| Netlists against the model | bit-exact | -- | `make gatesim-flat` passes on top-route-08's final netlist with tile-route-02's in all 16 places: 60 runs, 144,640 drain beats and 8,130 status words | top-route-08 |
 
 ## What is open
 
-- The top has no whole sign-off run on its latest result, `top-route-07`,
-  and no release run. On the mended database sign-off's slack, clocks,
-  electrical, LVS and routing groups pass; its DRC was still running when
-  this was written, and IR, power, the bench and the other checks have not
-  been run on it.
-- The ECO's detailed route on `top-route-07` left 3 violations on one clock
-  net, `clk_balance_net_987`: the clock step gave it a new load 56 um away,
-  and the incremental global route kept its old guides, so the router
-  reached the new pin off its guides, over a tile's edge on M6. The route
-  mend stage routed it again clean, after a stop on DRT-1231 at an
-  untouched scan-enable pin; its route takes 1 h 36 min, since its first
-  iterations walk the whole die. The ECO itself should give a net whose
-  pins changed guides to every pin; it does not check that yet.
-- Flat timing on `top-route-07` misses func by less than a picosecond:
-  setup -0.3 ps at SS on `scan_in[11]`, because with the tiles' netlists
-  loaded the input budgets count from a tile register about 7 ps later
-  than sign-off's reference, and hold -0.6 ps at FF on two tile outputs
-  into the drain collector's first stage. Shift passes.
-- Hold at FF is +0.9 ps on `top-route-07`, on a register-to-register path
-  inside a checksum lane whose hold buffers were sized for +10 ps on
-  placement estimates.
-- The top's ECO route takes 2 h 35 min at 12 threads on `top-route-07`
-  (1 h 52 min on `top-route-06`), because every scan input's net is routed
-  again to avoid DRT-1231, and its stubborn-tile passes ran to the 64th
-  iteration on the last 3 violations.
-- Hold buffers at the top: 5,206 at the tree and 727 at global routing in
-  `top-route-04`, and 521 more in the ECO of `top-route-07`, above the few
-  thousand aimed at.
-- `make signoff` has not been run from a fresh clone. Release 1.0 is not
-  cut (`doc/release.rst`).
+- Register arrivals at the top spread over 109.1 ps at SS (`top-route-08`),
+  against the 60 ps that the clock plan aimed at, and the top holds about
+  7,480 hold buffers (6,975 from `top-route-04` and 521 from the ECO, less
+  12 that setup repair took out), against a few thousand aimed at. Both
+  targets were missed on every top build; sign-off's own limits (port skew,
+  clock-pin slew, hold) pass. The spread comes from routing, which sped the
+  tiles' tree and the registers' by different amounts after the tree was
+  balanced on placement parasitics (*Blairmore-GEMM closure*, Clock tree).
+- Flat timing's worst hold at FF is +0.6 ps (`u_scan_edge/scan_out[31]`),
+  one of eleven endpoints under the flat mend's 2 ps margin that no swap of
+  a top-level cell helps.
+- The ECO gives no route guide to a new pin on a net whose pins changed;
+  the route mend mends that afterwards. The top's ECO route took 2 h 35 min
+  at 12 threads on `top-route-07`, and the mend's 1 h 36 min, since their
+  first iterations walk the whole die and every scan input's net is routed
+  again to avoid DRT-1231.
+- `make signoff` has not been run from a fresh clone on an empty build
+  folder, so no record shows that it rebuilds both levels to these figures
+  in one go. `top-route-08` was built by `make` stage by stage across
+  sessions, from `top-route-04`'s routed database on.
 - Mutants that survive at the top and that no test at the ports can reach:
   the comparator's start waiting for the checksum lanes (the lanes always
   finish first), an inverted clock on one operand-buffer clock gate, the tag
@@ -155,6 +140,7 @@ command that judges every level; only its SIGNOFF PASS signs a level off.
 | `make -k signoff` | both levels from synthesis to GDS, `signoff run` at each level, and the project's own checks below, `make gatesim-flat` among them (hours, outside CI) |
 | `make tile-gds`, `make top-gds` | one level to GDS, one database a stage under `build/flow/` (`tile-place`, `tile-cts`, `tile-route` and so on stop earlier; the top has a `top-hold-mend` stage between global and detailed routing) |
 | `make tile-eco`, `make top-eco` | setup, hold and slew repair on a routed level's extracted parasitics, and a reroute of the nets it touched (`13_eco.odb`); at the top it first sets the tiles' clock lead and the late port registers' leaves on those parasitics. The top's final stage always reads it; the tile's reads it with `TILE_FINAL_FROM=13_eco` |
+| `make top-route-mend`, `make top-flat-mend` | after the top's ECO: the nets of the ECO route's violations made anew and routed again (`14_route_mend.odb`); then threshold-voltage swaps of top-level cells, which move no wire, where flat timing with every tile's netlist and SPEF misses what the views meet (`15_flat_mend.odb`, which the top's final stage reads) |
 | `make tile-abstract`, `make handoff` | the tile's LEF and Liberty at SS, TT and FF for the top; GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/`, after each level's sign-off run (`handoff-tile`, `handoff-top` for one level) |
 | `make views` | the committed LEF and Liberty in `views/`, copied from the hand-off |
 | `make gatesim-flat` | the top's final netlist with the tile's final netlist in all 16 places in Verilator, on every run of the top bench from zero, one and three random start states (about 10 minutes on 2 cores, outside CI; `runs/gatesim-flat-01.rst`) |
