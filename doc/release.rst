@@ -47,7 +47,9 @@ record's tolerance. Besides sign-off, on ``top-route-08``: ``make
 flat-timing`` passes in both modes at SS and FF, ``make gatesim-flat``
 passes (60 runs, 144,640 drain beats and 8,130 status words against the
 model's cases), ``make scan-shift-top`` shifts all 38 chains, and ``make
-targets-top`` passes.
+targets-top`` passes. ``make handoff`` then wrote both levels' hand-off
+into ``build/handoff/`` from these databases and their sign-off runs'
+parasitics, and ``make views`` found the committed views equal to it.
 
 What is open
 ------------
@@ -67,7 +69,10 @@ none of which a sign-off limit or a requirement's bound binds:
   the top from its pin stage on the floorplan and synthesis of the build
   before (which the same commands give again; the floorplan was compared
   as DEF), ``top-route-04``'s detailed route, then the ECO, the route mend
-  and the flat mend of later commits. The tile's tree and global-route
+  and the flat mend of later commits, at the thread counts that their
+  records name (the top's stages at 8 threads, its detailed route, ECO and
+  route mend at 12, the flat mend's OpenROAD steps at 4), on which the
+  results depend. The tile's tree and global-route
   stages have been run again on the flow of ``d83280f`` and gave the same
   database, compared as DEF.
 - The ECO gives no route guide to a new pin on a net whose pins changed;
