@@ -117,7 +117,10 @@ shift FF   +5.63 ns         +0.6 ps          +8.4 ps
 =========  ===============  ===============  ==================
 
 The worst hold at FF, +0.6 ps, is ``u_scan_edge/scan_out[31]``, one of the
-endpoints that no swap helps. The stage's first run gave -0.2 ps of setup
+endpoints that no swap helps. ``scripts/flat_timing.tcl``, whose loading
+now lives in ``scripts/flat_load.tcl``, still fails on a bad input: with
+``FLAT_HOLD_MARGIN=50`` on this database it stops with ``FAIL: flat-timing
+func fast: hold slack 0.6 ps is below 50 ps``. The stage's first run gave -0.2 ps of setup
 at SS and passed the other three.
 
 Sign-off
