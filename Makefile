@@ -4,6 +4,10 @@ PYTHON  ?= python3
 SIGNOFF ?= signoff
 export TMPDIR ?= /tmp
 
+# A recipe that fails or is stopped leaves no target behind, so that a
+# stage whose script ended after writing its database runs again.
+.DELETE_ON_ERROR:
+
 .PHONY: all ci model-test cases cases-check bench bench-tile bench-top \
 	coverage coverage-tile coverage-top mutants mutants-tile mutants-top early early-tile early-top floorplan-check signoff
 
@@ -56,7 +60,8 @@ mutants-tile:
 mutants-top:
 	$(SIGNOFF) run signoff/gemm_top.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff/gemm_top.mutants
 
-# The README's test command. The flow stages run on FLOW_THREADS threads.
+# The README's test command. The flow stages run on the threads that
+# flow/flow.mk pins for each (STAGE_THREADS_*).
 # CI places the tile only, so the top's early run reads tile views from the
 # placed database.
 ci: model-test cases-check bench coverage mutants reset-x flow-ci floorplan-check

@@ -3,6 +3,20 @@
 FLOW_HOME    ?= /opt/orfs/flow
 FLOW_BUILD   ?= build/flow
 FLOW_THREADS ?= 4
+# Threads of each OpenROAD stage. Placement, the tree, repair and routing
+# give other results on other thread counts, so each stage is pinned to the
+# count at which the signed-off databases were built (tile-route-02,
+# top-route-04 to top-route-08): the tile's stages and the top's up to the
+# hold mend at 8, the top's detailed route, ECO and route mend at 12, its
+# flat mend at 4. FLOW_THREADS serves synthesis, the views and the checks.
+STAGE_THREADS_gemm_tile              ?= 8
+STAGE_THREADS_gemm_top               ?= 8
+STAGE_THREADS_gemm_top_detail_route  ?= 12
+STAGE_THREADS_gemm_top_eco           ?= 12
+STAGE_THREADS_gemm_top_route_mend    ?= 12
+STAGE_THREADS_gemm_top_flat_mend     ?= 4
+# $(1) level, $(2) stage
+stage_threads = $(or $(STAGE_THREADS_$(1)_$(2)),$(STAGE_THREADS_$(1)))
 OPENROAD     ?= openroad
 FLOW_ROOT    := $(abspath .)
 RTL_DIR      ?= rtl
@@ -48,7 +62,7 @@ $(5): $(4) $(FLOW_BUILD)/$(1)/stamps/$(2) $(VARS_$(1))
 	cd $(FLOW_ROOT) && \
 	FLOW_HOME=$(FLOW_HOME) FLOW_VARS=$(VARS_$(1)) FLOW_SETTINGS=$(SETTINGS_$(1)) \
 	FLOW_SDC=$(FLOW_SDC_$(1)) FLOW_IN=$(4) FLOW_OUT=$(5) DESIGN_NAME=$(1) \
-	$(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/$(3) \
+	$(OPENROAD) -exit -no_init -threads $(call stage_threads,$(1),$(2)) flow/$(3) \
 	> $(5:.odb=.log) 2>&1 || { tail -20 $(5:.odb=.log); exit 1; }
 endef
 
@@ -162,7 +176,7 @@ $(TOP)/15_flat_mend.odb: $(TOP)/14_route_mend.odb $(TOP)/stamps/flat_mend $(VARS
 	FLOW_HOME=$(FLOW_HOME) FLOW_VARS=$(VARS_gemm_top) FLOW_SETTINGS=$(SETTINGS_gemm_top) \
 	FLOW_SDC=$(FLOW_SDC_gemm_top) FLOW_IN=$< FLOW_OUT=$@ DESIGN_NAME=gemm_top FLAT_MEND_STEP=prepare \
 	FLAT_MEND_NETLIST=$(FLAT_MEND)/routed.v FLAT_MEND_SPEF=$(FLAT_MEND)/routed.spef \
-	$(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/flat_mend.tcl > $(FLAT_MEND)/prepare.log 2>&1
+	$(OPENROAD) -exit -no_init -threads $(call stage_threads,gemm_top,flat_mend) flow/flat_mend.tcl > $(FLAT_MEND)/prepare.log 2>&1
 	status=0; \
 	$(call flat_mend_round,1,hold,func,fast,$(call flat_mend_setting,hold_margin),) & one=$$!; \
 	$(call flat_mend_round,1,hold,shift,fast,$(call flat_mend_setting,hold_margin),) & two=$$!; \
@@ -181,7 +195,7 @@ $(TOP)/15_flat_mend.odb: $(TOP)/14_route_mend.odb $(TOP)/stamps/flat_mend $(VARS
 	FLOW_HOME=$(FLOW_HOME) FLOW_VARS=$(VARS_gemm_top) FLOW_SETTINGS=$(SETTINGS_gemm_top) \
 	FLOW_SDC=$(FLOW_SDC_gemm_top) FLOW_IN=$< FLOW_OUT=$@ DESIGN_NAME=gemm_top FLAT_MEND_STEP=apply \
 	FLAT_MEND_SWAPS=$(FLAT_MEND)/swaps.txt FLAT_MEND_SPEF=$(FLAT_MEND)/routed.spef \
-	$(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/flat_mend.tcl > $(@:.odb=.log) 2>&1 || \
+	$(OPENROAD) -exit -no_init -threads $(call stage_threads,gemm_top,flat_mend) flow/flat_mend.tcl > $(@:.odb=.log) 2>&1 || \
 		{ tail -20 $(@:.odb=.log); exit 1; }
 	@grep '^flat mend' $(@:.odb=.log)
 TOP_FINAL_FROM ?= 15_flat_mend

@@ -153,5 +153,8 @@ command that judges every level; only its SIGNOFF PASS signs a level off.
 | `make model`, `make cases` | the Murphi model of recovery; `tests/cases/` rewritten from the reference model |
 
 A stage reruns when the content of its inputs changes. The flow's results
-depend on the thread count, so runs name theirs (`FLOW_THREADS`, 8 for the
-tile). `make ci` takes about an hour on 15 cores.
+depend on the thread count, so `flow/flow.mk` pins each OpenROAD stage to
+the count at which the signed-off databases were built (`STAGE_THREADS_*`:
+8 for the tile's stages and the top's up to the hold mend, 12 for the top's
+detailed route, ECO and route mend, 4 for its flat mend); `FLOW_THREADS`
+serves synthesis, the views and the checks. `make ci` takes about an hour on 15 cores.
