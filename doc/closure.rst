@@ -10,8 +10,8 @@ tiles. Every tile figure here is from ``tile-route-02``. The top that
 sign-off passed is ``top-route-08``: ``top-route-04``'s routed database
 after the ECO and route mend of ``top-route-07`` and the flat mend. Its
 sign-off figures (slack, clocks, IR drop, power) are given where they are
-named; the tables of paths, tree arrivals and area by unit come from our
-own sessions on ``top-route-04`` and were not made again on the later
+named; the tables of paths, tree arrivals and area by unit come from the
+project's own OpenSTA sessions on ``top-route-04`` and were not made again on the later
 databases, whose placement and most wires are ``top-route-04``'s.
 
 Tile
@@ -83,7 +83,7 @@ restore and clear selects to entries   +364.7    +590.9    +700.7    +81.8
 =====================================  ========  ========  ========  ===========
 
 The worst path of the tile at SS on ``tile-route-02`` runs from lane 1's
-row select into its operand register. Our session and sign-off report it
+row select into its operand register. The project's OpenSTA session and sign-off report it
 alike (clock tree and most of stage 1 left out):
 
 .. code-block:: text
@@ -152,7 +152,7 @@ that even out leaf nets, 526 cells and 96.5 um2 in all.
 The worst path above shows the usual depth: six buffers from the pin to a
 free register, and three, the gate and two more to a register-file entry.
 Sign-off measures the insertion as the mean of every register's clock
-arrival, each taken midway between its early and late arrival. Our session
+arrival, each taken midway between its early and late arrival. The project's OpenSTA session
 finds the same at every corner on ``tile-route-02`` (ps):
 
 ======  ==========  ================  ========  =======================
@@ -402,7 +402,7 @@ against 631.4 ps), which makes setup harder and hold easier, and
 ``op_data[21]`` misses hold by 37.0 ps at FF with 2 hold buffers. At
 global routing the inputs under the hold margin had only 6.5 to 30.8 ps
 of setup, so the hold mend stage left them alone. Routed, they have more:
-our OpenSTA sessions on sign-off's parasitics of ``top-route-04`` give
+the project's OpenSTA sessions on sign-off's parasitics of ``top-route-04`` give
 the 5 ``op_data`` inputs that miss hold at FF at least 258.8 ps of setup
 at FF, and the operand inputs that miss hold at SS (``op_kind``,
 ``op_last``, ``op_valid`` and 3 ``op_data`` bits) at least 176.9 ps of
@@ -422,7 +422,7 @@ registers and 115 clock gates, balanced at the leaves after the tree, an
 H-tree of the project's own for the 16 tile clock pins, delayed until the
 pins lead the registers' mean by the tile's insertion, and nothing else on
 the clock (*Blairmore-GEMM specification*, Clock plan). Routed, it holds
-4,416 clock buffers and inverters and 623 dummy loads. Our OpenSTA
+4,416 clock buffers and inverters and 623 dummy loads. The project's OpenSTA
 sessions, one corner each, on the final database and SPEF of
 ``top-route-04`` (ps):
 
@@ -546,7 +546,7 @@ The tile's figures come from four sources, all on ``tile-route-02``
   IR drop.
 - ``make targets-tile``, for the utilization, the SLVT share and the
   register file's share, port and loop slacks.
-- Our own OpenSTA sessions on ``build/flow/gemm_tile/final.odb`` with
+- The project's own OpenSTA sessions on ``build/flow/gemm_tile/final.odb`` with
   ``final.spef``, one corner a session, in func with
   ``constraints/gemm_tile.sdc``, ``::clock_tree_built`` set, propagated
   clocks and on-chip variation. The kit's Liberty files were read as the
@@ -566,7 +566,7 @@ the run record of ``tile-route-02``.
 The top's sign-off figures (slack, clocks, IR drop, power) come from the
 whole sign-off run of ``top-route-08`` (commit ``76e16ed``), flat timing
 from ``make flat-timing`` on it, and the tables from ``top-route-04``
-(commit ``d83280f``): its whole sign-off run, ``make targets-top``, and our own OpenSTA sessions on
+(commit ``d83280f``): its whole sign-off run, ``make targets-top``, and the project's own OpenSTA sessions on
 ``build/flow/gemm_top/final.odb`` and ``final.spef``, one corner a
 session, in func, with the tile's Liberty view of that corner for each
 tile. Their mean register arrivals and port skew at FF agree with

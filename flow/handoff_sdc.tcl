@@ -20,7 +20,7 @@ define_corners {*}$corners
 
 # The kit's flop libraries give the clock gate's CLK to GCLK arc a when
 # condition, under which scan_en held high leaves every gated register
-# without a clock. Sign-off reads copies without it, and so do we.
+# without a clock. Sign-off reads copies without it, and so does this script.
 set copies $::env(FLOW_LIBRARY_COPIES)
 foreach {corner libraries} {slow SLOW_LIB_FILES typical TC_NLDM_LIB_FILES fast FAST_LIB_FILES} {
     set copied 0

@@ -136,8 +136,8 @@ eliminate_dead_logic
 
 # Scan enable tree
 # Timing-driven placement buffers scan_en as one long string of buffers,
-# over a nanosecond from the pin to the last SE. We take those buffers out
-# and build a tree instead: the loads are cut in halves across their wider
+# over a nanosecond from the pin to the last SE. Those buffers are taken out
+# and a tree is built instead: the loads are cut in halves across their wider
 # side until each group has scan(enable_fanout) loads, one buffer at the
 # centre of each group drives it, and the buffers are grouped the same way
 # until the port can drive what is left.

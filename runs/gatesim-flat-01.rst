@@ -21,7 +21,7 @@ inside the clock gates, open while the clock is low. The bench holds
 ``scan_en`` at 0.
 
 Verilator builds the tile as a model of its own and places it 16 times.
-We first built the whole netlist as one model. The trial builds below ran
+The whole netlist was first built as one model. The trial builds below ran
 beside the routing flow (load average 10 to 15), so their times are rough.
 
 ==========================  ================  ==================
@@ -103,7 +103,7 @@ The testbench after the reset change
 ------------------------------------
 
 The testbench in the working tree has since changed for the registered
-reset and the scan edge registers. We built it once, with the broken tile
+reset and the scan edge registers. It was built once, with the broken tile
 netlist above, and every run stopped at cycle 3 on its new check of the
 tile chains:
 

@@ -11,8 +11,8 @@ Why
 
 The stage as committed at ``8be4ec5`` left the top's registers spread from
 538.5 to 669.7 ps at SS, and its hold repair inserted 11,475 buffers, with
-1,623 more at global routing. We counted where each hold buffer's output
-goes:
+1,623 more at global routing. Where each hold buffer's output goes was
+counted:
 
 =====================================  ======
 Load of a hold buffer                  Count

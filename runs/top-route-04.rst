@@ -133,7 +133,7 @@ and no slew, capacitance or fanout violation.
 The routed clock tree
 ---------------------
 
-The routed tree is not the one that the tree stage balanced. Our OpenSTA
+The routed tree is not the one that the tree stage balanced. The project's OpenSTA
 sessions on the final database and SPEF, one corner each, give the
 registers' clock arrivals and the tiles' clock pins (ps):
 

@@ -12,7 +12,7 @@ the ECO does not touch are ``top-route-04``'s.
 Where the misses were
 ---------------------
 
-Our OpenSTA sessions on sign-off's database and SPEF of ``top-route-04``,
+The project's OpenSTA sessions on sign-off's database and SPEF of ``top-route-04``,
 one corner and mode each, listed every endpoint that misses hold, with
 its worst setup slack (ps):
 

@@ -432,7 +432,7 @@ target slvt {
 # register's clock pin, and the SDC then propagates the clock. The session
 # holds both corners from the start, because estimate_parasitics aborted
 # on a corner added later. It starts in func. OpenSTA's modes shared one
-# clock in our trials, so the other sign-off modes are read over func
+# clock in this check's trials, so the other sign-off modes are read over func
 # later, one at a time. set_max_transition is wrapped to catch every
 # clock-path slew limit that the SDC sets.
 set clock_tree_built 0
