@@ -6,7 +6,11 @@
 # It fails on a bad input, for example a database written after
 #   place_pin -pin_name {chain_out_data[0]} -layer M5 -location {10 <die top>} \
 #       -pin_size {0.024 0.24} -force_to_die_boundary
-# which reports "pin chain_out_data[0] is on the north edge, not the south".
+# which reports "pin chain_out_data[0] is on the north edge, not the south",
+# or, at the top, one in which every tile of column 1 (u_tile_*_1) was
+# moved 0.096 um east, which reports "x channel of 12.018 um, planned 11.880
+# within 0.048", or 0.024 um east, which reports "a macro column at x
+# ... um is off the M5 tracks".
 
 foreach name {CHECK_DB CHECK_SETTINGS} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -92,6 +96,24 @@ if {[llength $macros]} {
     if {[llength $xs] * [llength $ys] != [llength $macros]} {
         fail "macros are not on one grid of rows and columns"
     }
+    # The floorplan snaps each macro's x to the track pitch of the layer
+    # that carries the macros' pins (floorplan(tile_pin_layer)), so the
+    # channels across x may differ from the planned width by up to that
+    # pitch. Those across y are whole rows and must equal it.
+    set tolerance(x) 0.0
+    set tolerance(y) 0.0
+    if {[info exists floorplan(tile_pin_layer)]} {
+        set pin_layer [[ord::get_db_tech] findLayer $floorplan(tile_pin_layer)]
+        # A macro's own tracks start at the same offset from its origin as
+        # the die's do from the die's, so its origin lies on a whole pitch.
+        lassign [[$block findTrackGrid $pin_layer] getGridPatternX 0] origin count step
+        set tolerance(x) [um $step]
+        foreach x $xs {
+            if {$x % $step} {
+                fail [format "a macro column at x %.3f um is off the %s tracks" [um $x] $floorplan(tile_pin_layer)]
+            }
+        }
+    }
     set gaps {}
     foreach {axis starts size} [list x $xs $dx y $ys $dy] {
         for {set i 1} {$i < [llength $starts]} {incr i} {
@@ -100,10 +122,12 @@ if {[llength $macros]} {
             if {$gap <= 0 || $gap > $floorplan(channel_max)} {
                 fail [format "%s channel of %.3f um, allowed up to %.1f" $axis $gap $floorplan(channel_max)]
             }
+            if {[info exists floorplan(channel)] &&
+                abs($gap - $floorplan(channel)) > $tolerance($axis) + 1e-6} {
+                fail [format "%s channel of %.3f um, planned %.3f within %.3f" \
+                    $axis $gap $floorplan(channel) $tolerance($axis)]
+            }
         }
-    }
-    if {[llength [lsort -unique -real $gaps]] > 1} {
-        fail "channels differ in width: [lsort -unique -real $gaps]"
     }
     puts "macros [llength $macros] on a [llength $xs] x [llength $ys] grid, channels [lsort -unique -real $gaps] um"
 }
