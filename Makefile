@@ -103,8 +103,16 @@ $(FLAT_DIR)/%.rpt: $(TOP)/final.odb $(TILE)/final.odb $(VARS_gemm_tile) scripts/
 # runs the sign-off command and the project's own checks on them. It takes
 # hours, so it runs outside CI.
 .PHONY: signoff signoff-tile signoff-top
-signoff: signoff-tile signoff-top flat-timing targets reset-x scan-shift-tile \
-	scan-shift-top power-sources tile-check top-check gatesim-flat
+# The checks read built files without making them (the scan shifts and the
+# gate-level run never start the flow), so they run once both levels are
+# built and signed off.
+SIGNOFF_CHECKS = flat-timing targets reset-x scan-shift-tile scan-shift-top \
+	power-sources tile-check top-check gatesim-flat
+signoff:
+	status=0; \
+	$(MAKE) signoff-tile signoff-top || status=1; \
+	$(MAKE) $(SIGNOFF_CHECKS) || status=1; \
+	exit $$status
 
 signoff-tile: $(TILE)/final.gds $(addprefix $(HANDOFF)/gemm_tile/,$(HANDOFF_VIEWS_gemm_tile))
 	$(SIGNOFF) run signoff/gemm_tile.toml -j $(SIGNOFF_CORES)

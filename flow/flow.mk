@@ -201,6 +201,12 @@ $(TOP)/15_flat_mend.odb: $(TOP)/14_route_mend.odb $(TOP)/stamps/flat_mend $(VARS
 TOP_FINAL_FROM ?= 15_flat_mend
 $(eval $(call flow_stage,gemm_top,final,final.tcl,$(TOP)/$(TOP_FINAL_FROM).odb,$(TOP)/final.odb,))
 
+# The final stage writes the netlist, SPEF and DEF beside the database.
+$(TILE)/final.v $(TILE)/final.spef $(TILE)/final.def: $(TILE)/final.odb
+	@test -f $@
+$(TOP)/final.v $(TOP)/final.spef $(TOP)/final.def: $(TOP)/final.odb
+	@test -f $@
+
 $(TOP)/2_floorplan.odb: $(TILE_VIEWS)/gemm_tile.lef $(TILE_VIEWS)/gemm_tile_slow.lib $(TILE_VIEWS)/gemm_tile_fast.lib
 
 .PHONY: top-synth top-floorplan top-scan top-pins top-pdn top-global-place \
