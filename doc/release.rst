@@ -64,16 +64,18 @@ none of which a sign-off limit or a requirement's bound binds:
   FF) pass.
 - Hold at FF is small inside the top: +3.3 ps in sign-off and +0.6 ps in
   flat timing, on paths between the block's own registers.
-- ``make signoff`` has not been run from a fresh clone on an empty build
-  folder. ``top-route-08`` was built by ``make``'s stages across sessions:
-  the top from its pin stage on the floorplan and synthesis of the build
-  before (which the same commands give again; the floorplan was compared
-  as DEF), ``top-route-04``'s detailed route, then the ECO, the route mend
-  and the flat mend of later commits, at the thread counts that their
-  records name (the top's stages at 8 threads, its detailed route, ECO and
-  route mend at 12, the flat mend's OpenROAD steps at 4), on which the
-  results depend. The tile's tree and global-route
-  stages have been run again on the flow of ``d83280f`` and gave the same
-  database, compared as DEF.
+- ``make signoff`` from a clean clone on an empty build folder
+  (``runs/rebuild-01.rst``) has not ended. The tile repeated
+  ``tile-route-02`` byte for byte and gave SIGNOFF PASS, in the plain and
+  in the release run. The top repeated ``top-route-04`` up to its global
+  route, but its detailed route, on the same DEF and route guides at the
+  same 12 threads, did not repeat, so ``make`` builds a top that is not
+  ``top-route-08`` byte for byte; that top's ECO, route mend, flat mend and
+  sign-off had not ended when this page was written. ``top-route-08`` itself
+  was built by ``make``'s stages in several runs: ``top-route-04``'s route,
+  then the ECO, the route mend and the flat mend of later commits, at the
+  thread counts that ``flow/flow.mk`` now pins. The same run found three
+  faults in ``make signoff`` and ``make top-check``, mended in commits
+  ``fdf76f1`` and ``c1125ff``, which change no stage's input.
 - The ECO gives no route guide to a new pin on a net whose pins changed;
   the route mend stage mends that after it.

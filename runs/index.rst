@@ -198,3 +198,13 @@ Overflow and DRC apply to routed runs only.
      - 0
      - 0 router markers; DRC 0
      - 9,932.8 (top's own cells, sign-off)
+   * - rebuild-01
+     - 9204a32
+     - both
+     - make -k -j2 signoff on a clean clone with an empty build folder: the tile repeats tile-route-02 byte for byte and passes sign-off (28 checks) and its release run; the top repeats top-route-04 up to global routing, its detailed route does not repeat; ECO running, the rest not yet run
+     - +63.8 (tile, sign-off, SS); top +14.1 before its ECO (flow)
+     - 0
+     - +6.3 (tile, sign-off, FF); top -52.6 before its ECO (flow, FF)
+     - 0
+     - tile DRC 0; top 0 router violations after detailed route
+     - 4,040.0 (tile, sign-off)

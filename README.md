@@ -41,7 +41,7 @@ nothing open; *Blairmore-GEMM release 1.0*), and the
 targets table below gives the figures of the recorded runs that the
 release runs matched. Later commits change documentation and records only.
 
-`top-route-08` is the top's whole build as `make` runs it: `top-route-04`'s
+`top-route-08` was built by `make`'s stages, in several runs: `top-route-04`'s
 floorplan, placement, tree and route (flow at commit `d83280f`); the ECO
 of `top-route-07` (`make top-eco`, flow at `5ff0d2d`), which set the tiles'
 clock lead and moved 73 late port registers onto new leaves on the
@@ -114,10 +114,22 @@ Timing is sign-off's unless the run says otherwise. Bench figures are from
   at 12 threads on `top-route-07`, and the mend's 1 h 36 min, since their
   first iterations walk the whole die and every scan input's net is routed
   again to avoid DRT-1231.
-- `make signoff` has not been run from a fresh clone on an empty build
-  folder, so no record shows that it rebuilds both levels to these figures
-  in one go. `top-route-08` was built by `make` stage by stage across
-  sessions, from `top-route-04`'s routed database on.
+- `make signoff` from a clean clone on an empty build folder
+  (`runs/rebuild-01.rst`, commit `9204a32`) has not ended. The tile
+  repeated `tile-route-02` byte for byte and gave SIGNOFF PASS in the
+  plain and the release run. The top repeated `top-route-04` up to its
+  global route; its detailed route, on the same DEF and route guides at the
+  same 12 threads, did not repeat (16,114 violations after the first pass
+  against 16,003, and 0 at the end in both), so `make` builds a top that is
+  not `top-route-08` byte for byte and can match its figures only within
+  the sign-off record's tolerance. That top's ECO, route mend, flat mend,
+  sign-off and checks had not ended at this commit. `top-route-08` itself
+  was built by `make`'s stages in several runs, from `top-route-04`'s
+  routed database on.
+- `make top-check` failed on every top floorplan since the tiles were put
+  on the M5 tracks (commit `6a327c0`), on its own rule that all channels be
+  equal, and had not been run on a top until the rebuild above; the rule
+  now allows the planned width within one M5 pitch (commit `fdf76f1`).
 - Mutants that survive at the top and that no test at the ports can reach:
   the comparator's start waiting for the checksum lanes (the lanes always
   finish first), an inverted clock on one operand-buffer clock gate, the tag
@@ -137,7 +149,7 @@ command that judges every level; only its SIGNOFF PASS signs a level off.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command that `.ci/run` calls: model self-checks, cases up to date, both benches, coverage and mutant runs through `signoff`, the four-state reset run, the tile through stitching with its constraint checks, the floorplan check, and `signoff --early` at both levels |
-| `make -k signoff` | both levels from synthesis to GDS, `signoff run` at each level, and the project's own checks below, `make gatesim-flat` among them (hours, outside CI) |
+| `make -k -j2 signoff` | both levels from synthesis to GDS and `signoff run` at each level, then the project's own checks below, `make gatesim-flat` among them (hours, outside CI; `runs/rebuild-01.rst`) |
 | `make tile-gds`, `make top-gds` | one level to GDS, one database a stage under `build/flow/` (`tile-place`, `tile-cts`, `tile-route` and so on stop earlier; the top has a `top-hold-mend` stage between global and detailed routing) |
 | `make tile-eco`, `make top-eco` | setup, hold and slew repair on a routed level's extracted parasitics, and a reroute of the nets it touched (`13_eco.odb`); at the top it first sets the tiles' clock lead and the late port registers' leaves on those parasitics. The top's final stage always reads it; the tile's reads it with `TILE_FINAL_FROM=13_eco` |
 | `make top-route-mend`, `make top-flat-mend` | after the top's ECO: the nets of the ECO route's violations made anew and routed again (`14_route_mend.odb`); then threshold-voltage swaps of top-level cells, which move no wire, where flat timing with every tile's netlist and SPEF misses what the views meet (`15_flat_mend.odb`, which the top's final stage reads) |
