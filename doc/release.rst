@@ -65,17 +65,22 @@ none of which a sign-off limit or a requirement's bound binds:
 - Hold at FF is small inside the top: +3.3 ps in sign-off and +0.6 ps in
   flat timing, on paths between the block's own registers.
 - ``make signoff`` from a clean clone on an empty build folder
-  (``runs/rebuild-01.rst``) has not ended. The tile repeated
-  ``tile-route-02`` byte for byte and gave SIGNOFF PASS, in the plain and
-  in the release run. The top repeated ``top-route-04`` up to its global
-  route, but its detailed route, on the same DEF and route guides at the
-  same 12 threads, did not repeat, so ``make`` builds a top that is not
-  ``top-route-08`` byte for byte; that top's ECO, route mend, flat mend and
-  sign-off had not ended when this page was written. ``top-route-08`` itself
-  was built by ``make``'s stages in several runs: ``top-route-04``'s route,
-  then the ECO, the route mend and the flat mend of later commits, at the
-  thread counts that ``flow/flow.mk`` now pins. The same run found three
-  faults in ``make signoff`` and ``make top-check``, mended in commits
-  ``fdf76f1`` and ``c1125ff``, which change no stage's input.
+  (``runs/rebuild-01.rst``) does not rebuild the signed-off top. The tile
+  repeats ``tile-route-02`` byte for byte and gives SIGNOFF PASS in the
+  plain and in the release run. The top's tree stage puts 8 of its repair
+  cells into other instance slots than in ``top-route-04``, with the same
+  names, places and connections, and the detailed route and all after it
+  differ from there. That top passes 29 sign-off checks, ``record`` among
+  them (setup +10.8 ps at SS, hold +2.4 ps at FF), and all the project's
+  checks, but gives SIGNOFF FAIL, plain and release, on ``rebuilt``: the
+  committed top Liberty is ``top-route-08``'s, and the rebuilt one differs
+  in 62 to 117 entries a corner. So the committed top views stand for
+  ``top-route-08``'s GDS only; a top that ``make`` builds anew needs its
+  own. ``top-route-08`` itself was built by ``make``'s stages in several
+  runs: ``top-route-04``'s route, then the ECO, the route mend and the flat
+  mend of later commits, at the thread counts that ``flow/flow.mk`` now
+  pins. The same rebuild found three faults in ``make signoff`` and ``make
+  top-check``, mended in commits ``fdf76f1`` and ``c1125ff``, which change
+  no stage's input.
 - The ECO gives no route guide to a new pin on a net whose pins changed;
   the route mend stage mends that after it.

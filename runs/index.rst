@@ -199,12 +199,12 @@ Overflow and DRC apply to routed runs only.
      - 0 router markers; DRC 0
      - 9,932.8 (top's own cells, sign-off)
    * - rebuild-01
-     - 9204a32
+     - 9204a32, d3796ed
      - both
-     - make -k -j2 signoff on a clean clone with an empty build folder: the tile repeats tile-route-02 byte for byte and passes sign-off (28 checks) and its release run; the top repeats top-route-04 up to global routing, its detailed route does not repeat; ECO running, the rest not yet run
-     - +63.8 (tile, sign-off, SS); top +14.1 before its ECO (flow)
+     - make -k -j2 signoff on a clean clone with an empty build folder: the tile repeats tile-route-02 byte for byte and passes sign-off (28 checks) and its release run; the top does not repeat from its tree stage on (repair cells in other instance slots) and gives SIGNOFF FAIL on rebuilt alone (committed views are top-route-08's), 29 passed, record within 2%, release run the same; all project checks pass
+     - +63.8 (tile); top +10.8 (sign-off, SS)
      - 0
-     - +6.3 (tile, sign-off, FF); top -52.6 before its ECO (flow, FF)
+     - +6.3 (tile, FF); top +2.4 (sign-off, FF)
      - 0
-     - tile DRC 0; top 0 router violations after detailed route
-     - 4,040.0 (tile, sign-off)
+     - 0 (both); top DRC on 405 of 2,021 windows
+     - 4,040.0 (tile); top 9,938.3 (sign-off)

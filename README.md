@@ -41,6 +41,10 @@ nothing open; *Blairmore-GEMM release 1.0*), and the
 targets table below gives the figures of the recorded runs that the
 release runs matched. Later commits change documentation and records only.
 
+`make signoff` on a clean clone rebuilds the tile exactly, but builds
+another top, which fails sign-off's `rebuilt` against the committed top
+views and passes the rest (`runs/rebuild-01.rst`; What is open, below).
+
 `top-route-08` was built by `make`'s stages, in several runs: `top-route-04`'s
 floorplan, placement, tree and route (flow at commit `d83280f`); the ECO
 of `top-route-07` (`make top-eco`, flow at `5ff0d2d`), which set the tiles'
@@ -114,22 +118,29 @@ Timing is sign-off's unless the run says otherwise. Bench figures are from
   at 12 threads on `top-route-07`, and the mend's 1 h 36 min, since their
   first iterations walk the whole die and every scan input's net is routed
   again to avoid DRT-1231.
-- `make signoff` from a clean clone on an empty build folder
-  (`runs/rebuild-01.rst`, commit `9204a32`) has not ended. The tile
-  repeated `tile-route-02` byte for byte and gave SIGNOFF PASS in the
-  plain and the release run. The top repeated `top-route-04` up to its
-  global route; its detailed route, on the same DEF and route guides at the
-  same 12 threads, did not repeat (16,114 violations after the first pass
-  against 16,003, and 0 at the end in both), so `make` builds a top that is
-  not `top-route-08` byte for byte and can match its figures only within
-  the sign-off record's tolerance. That top's ECO, route mend, flat mend,
-  sign-off and checks had not ended at this commit. `top-route-08` itself
-  was built by `make`'s stages in several runs, from `top-route-04`'s
-  routed database on.
+- `make signoff` from a clean clone on an empty build folder does not
+  rebuild the signed-off top (`runs/rebuild-01.rst`). The tile repeats
+  `tile-route-02` byte for byte and gives SIGNOFF PASS in the plain and the
+  release run. The top's tree stage puts 8 of its 5,206 repair cells into
+  other instance slots than in `top-route-04` (same names, places and
+  connections), the only difference found in the router's input, and the
+  detailed route, and all after it, differ. That top gives SIGNOFF FAIL, in the
+  plain and in the release run, on `rebuilt` alone: its Liberty differs
+  from the committed `views/gemm_top` (`top-route-08`'s) in 62 to 117
+  entries a corner, up to 27 ps among those printed. Its other 29 checks
+  pass, `record` among them (every figure within 2% of `runs/signoff.csv`:
+  setup +10.8 ps at SS, hold +2.4 ps at FF), and so do all the project's
+  checks (flat timing, targets, both scan shifts, both floorplan checks,
+  `gatesim-flat`). Six runs of the tree stage by hand repeated one another,
+  at 4 and at 8 threads, but matched neither `make` build; the cause was
+  not found. Until the top's build repeats, the committed top views stand
+  for `top-route-08`'s GDS only, and a top rebuilt by `make` needs its own
+  views.
 - `make top-check` failed on every top floorplan since the tiles were put
   on the M5 tracks (commit `6a327c0`), on its own rule that all channels be
   equal, and had not been run on a top until the rebuild above; the rule
-  now allows the planned width within one M5 pitch (commit `fdf76f1`).
+  now allows the planned width within one M5 pitch (commit `fdf76f1`), and
+  passes on the rebuild's top.
 - Mutants that survive at the top and that no test at the ports can reach:
   the comparator's start waiting for the checksum lanes (the lanes always
   finish first), an inverted clock on one operand-buffer clock gate, the tag
