@@ -275,9 +275,9 @@ microbatches that end with ``op_last``.
 
 After the last beat of a microbatch, ``op_ready`` stays low for the check,
 at most 64 cycles. The block then sends one status word. When ``fail`` is
-not zero, the block drops every beat until the core sends a restore beat
-(``op_kind`` 2) with the failing mask, and the core then replays the
-microbatch. The core must resend whatever it sent after the failed
+not zero and ``forced`` is clear, the block drops every beat until the core
+sends a restore beat (``op_kind`` 2) with the failing mask, and the core then
+replays the microbatch. The core must resend whatever it sent after the failed
 microbatch's last beat. A microbatch that still fails after the configured
 number of replays is committed as it stands and flagged ``forced``.
 

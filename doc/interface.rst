@@ -5,8 +5,9 @@ Blairmore-GEMM interface
 reset, ``rst_n``. It talks to the core through three valid/ready ports: the
 operand stream in, the result drain out and the check status out. A transfer
 happens on a rising edge of ``clk`` at which both valid and ready are high.
-Every port is registered next to its pin, and the ready outputs come straight
-from flops.
+The core may lower ``op_valid`` or change the beat before it is taken, since
+the block acts only on transfers. Every port is registered next to its pin,
+and the ready outputs come straight from flops.
 
 Ports
 -----
@@ -111,6 +112,8 @@ Bits    Field
 [3:0]   tile-column mask, as reported in the last mismatch status
 ======  ==========================================================
 
+Other bits are ignored.
+
 Result drain
 ------------
 
@@ -140,8 +143,10 @@ each of its replays.
 Bits       Field               Meaning
 =========  ==================  ============================================================
 [3:0]      ``fail``            tile columns with at least one mismatching output column
-[7:4]      ``not_finite``      tile columns with a non-finite pair that passed
-[15:8]     ``microbatch``      microbatches ended since the last clear, modulo 256
+[7:4]      ``not_finite``      tile columns in which a non-finite pair passed,
+                               failing or not
+[15:8]     ``microbatch``      microbatches ended before the checked one since the last
+                               clear, modulo 256, the same in all its replays
 [17:16]    ``replay``          0 for the first check of a microbatch, n for its n-th replay
 [18]       ``forced``          the failing columns were committed at the replay limit
 [19]       ``protocol_error``  a protocol error was seen since the last status word
@@ -169,8 +174,8 @@ has no other effect:
 A restore beat in recovery whose mask differs from the kept mask also sets
 ``protocol_error``, and the restore then uses the kept mask. Beats dropped in
 recovery are not errors, whatever their kind, because the core sent them
-before it saw the failing word. A pending ``protocol_error`` survives a clear
-and goes into the next status word.
+before it saw the failing word. A pending ``protocol_error`` survives a clear,
+but not a reset, and goes into the next status word.
 
 Ordering and collisions
 -----------------------
@@ -201,6 +206,30 @@ check has judged every output column and its commit or recovery has reached
 every tile. The check time is the number of cycles from the transfer of the
 last beat to the next transfer, less one, with the outputs always ready and a
 source that never idles. It is at most 64.
+
+Port latencies
+--------------
+
+These figures hold with every ready held high. ``drain_valid`` rises 16
+cycles after the transfer of the drain packet. Outside reset, ``op_ready`` is
+low only in these cases:
+
+==================================  ==========================================================
+Case                                ``op_ready``
+==================================  ==========================================================
+start after a reset                 low until the clear has run (see Reset)
+check                               low from the cycle after the last beat's transfer until
+                                    the check ends (see Check cycles)
+packet with ``drain``               high in the cycle after the packet, then low until 5
+                                    cycles after the transfer of the last drain beat, or 6
+                                    when the packet also clears
+packet with ``clear`` alone         high in the cycle after the packet, then low until 5
+                                    cycles after its transfer
+last beat dropped in recovery       low in the one cycle after its transfer
+==================================  ==========================================================
+
+When a beat waits in the port after a packet with ``drain`` or ``clear``,
+``op_ready`` rises one cycle later than the table gives.
 
 Reset
 -----

@@ -166,14 +166,15 @@ Pass
   the expected sums. The microbatch number advances.
 
 Mismatch
-  The tile columns that passed are committed. The failing mask is reported
-  and kept, and the sequencer enters recovery.
+  The tile columns that passed are committed with their expected sums. The
+  failing mask is reported and kept, and the sequencer enters recovery.
 
 Recovery
   Every beat is taken and dropped until a restore beat arrives, because the
-  core may already hold the next microbatch's first beat on a valid that it
-  cannot withdraw. The core treats every transfer after the last beat of a
-  failed microbatch as lost. The restore beat copies the checkpoint back for
+  core may already offer the next microbatch's first beat when ``op_ready``
+  rises, and that beat is taken before the core sees the failing word. The
+  core treats every transfer after the last beat of a failed microbatch as
+  lost. The restore beat copies the checkpoint back for
   the kept mask, tiles and expected sums alike. The restore is a bit-exact
   copy, so -0 stays -0.
 
@@ -232,12 +233,12 @@ few seconds. Four deliberately broken sequencers (a restore that takes the
 beat's mask, no replay limit, a clear that keeps the checkpoints, a dropped
 beat that joins the replay) each fail with a trace.
 
-The model found one gap in the first version of these rules. A packet
-between a restore beat and the end of its replay broke the protocol: a
-drain there returned C in which the columns that passed held the failed
-microbatch and the restored ones did not, and a clear there left the replay
-mask set, so the next product's first microbatch reached only the failed
-columns. Such a packet is now dropped and reported as a protocol error.
+A packet between a restore beat and the end of its replay is dropped and
+reported as a protocol error. The model shows why it must be: a drain there
+would return C in which the columns that passed hold the failed microbatch
+and the restored ones do not, and a clear there would leave the replay mask
+set, so the next product's first microbatch would reach only the failed
+columns.
 
 The model leaves out the arithmetic, ``not_finite``, faults in the checksum
 lanes, reset, drains beat by beat and cycle timing. It uses two tile columns,
@@ -381,9 +382,11 @@ at the pins through one gate, so nothing is taken in the cycle after the last
 beat. A beat taken in the cycle after a drain or clear packet waits in the
 skid register until the drain and clear are done.
 
-The check of a microbatch of eight beats takes 53 cycles from the transfer
-of its last beat, and 56 for a length of 4n + 1, as measured by the bench's
-workload and odd-length runs:
+With a source that never idles and the outputs always ready, the check
+takes 53 cycles from the transfer of the last beat for a microbatch of 4n
+beats, 56 for 4n + 1 and 55 for 4n + 2 (n at least 1), and 54 for 4n + 3
+and for one to three beats, as measured by the bench's workload and
+odd-length runs. A microbatch of eight beats is checked in these steps:
 
 =======  =========================================================
 Cycle    Event
@@ -407,7 +410,7 @@ The drain buffer has 16 entries, and with the drain register the sequencer
 holds 17 credits. That is the whole credit loop: the sequencer register, the
 trunk, eight cycles through four tiles, two south-channel stages, the buffer,
 the drain register, and three cycles of credit return. With 16 credits a
-drain took 67 cycles for its 64 beats, so 17 is the least for one beat a
+drain of 64 beats takes 67 cycles, so 17 is the least for one beat a
 cycle.
 
 Reset
@@ -529,41 +532,43 @@ step runs in the tile.
 Sizes and floorplan
 -------------------
 
-The first synthesis of each level corrected the plan's estimates. The tile
-came to 30,444 cells (3,731 um2, 3,502 flops and 29 clock gates) against an
-estimate of 26,600. The top's own logic came to 46,584 cells against 19,800,
+Synthesis corrects the plan's estimates. The tile
+comes to 30,444 cells (3,731 um2, 3,502 flops and 29 clock gates) against an
+estimate of 26,600. The top's own logic comes to 50,972 cells against 19,800,
 because the two checksum lanes (about 12,300 cells each, most of it the
 eight-term dot product and the transpose buffer), the drain buffer and
 collector (7,600) and the comparator (7,600) are larger than planned. So the
-whole block is about 16 x 30,400 + 46,600 = 533,000 cells, not 445,000. The
+whole block is about 16 x 30,400 + 51,000 = 538,000 cells, not 445,000. The
 tile stays under the specification's planned 53,200 cells. The top's own
-cells exceed its planned 39,600 by 18%, within the factor of 1.5 that
+cells exceed its planned 39,600 by 29%, within the factor of 1.5 that
 sign-off allows a synthesized netlist. The architecture keeps four tile columns, since no
 area limit calls for three.
 
 The tile is square. Its core is sized from the synthesized area so that the
 routed tile sits at 58% (cells and taps over the core): the scan swap adds
-0.073 um2 a flop, placement and the clock tree add about 8% more, and a tap
-stands every 25 um of row. With 3,731 um2 and 3,502 flops that gives a
-scan netlist of 3,987 um2, a routed estimate of 4,306 um2 and a core of
-86.94 um (die 89.10 um). The placed tile sits at 52% and grows to its target
-through the tree and routing. Operands, control and the chain input enter on
-the north edge, and the chain output leaves on the south edge. The tile
+0.073 um2 a flop, placement, the clock tree and repair add about 2% more,
+and a tap stands every 25 um of row. With 3,731 um2 and 3,502 flops that
+gives a scan netlist of 3,987 um2, a routed estimate of 4,066 um2 and a core
+of 84.51 um, or 313 rows, with a die of 86.67 um inside a ring of 1.08 um.
+The placed tile sits at 55% and grows to its target through the tree and
+routing. Operands, control and the chain input enter on the north edge, and
+the chain output leaves on the south edge. The tile
 routes on M1 to M6 and has its supply pins on M6.
 
 The top is 1.1 times as wide as it is tall. Its 4 x 4 tile array sits in
 the east part with channels of at most 12 um, the operand port, router and
 checksum lanes fill a west strip, and the comparator, collector and the
-drain and status registers a south strip. With 89.10 um tiles and 11.88 um
-channels (44 rows) the array is 392.04 um square. One channel's width is
-kept north and east of it, and a south strip of 24.03 um, which gives a die
-of 475.52 x 432.27 um and leaves a west strip of 67.28 um. Each tile's
-x is then snapped to the top's 48 nm M5 track pitch, because the tile's
-pins sit on the M5 tracks of its own origin, so the channels measure
-11.84 to 11.90 um. The channels and
-edge spaces carry soft placement blockages, so that only trunk and repair
-buffers stand there. ``rst_n`` enters on the west edge beside ``clk``, since
-only its pin flop takes it. Operand pins are on the west edge,
+drain and status registers a south strip. With 86.67 um tiles and 11.88 um
+channels (44 rows) the array is 382.32 um square. One channel's width is
+kept north and east of it, a south strip of 24.03 um below it and a ring of
+2.16 um around the core, which gives a die 422.55 um tall. At 1.1 times that
+height on the 54 nm site grid the die is 464.83 um wide, which leaves a west
+strip of 66.31 um. Each tile's x is then snapped to the top's 48 nm M5 track
+pitch, because the tile's pins sit on the M5 tracks of its own origin, so
+the channels between tile columns measure 11.874 to 11.922 um. The
+channels and edge spaces carry soft placement blockages, so that only trunk
+and repair buffers stand there. ``rst_n`` enters on the west edge beside
+``clk``, since only its pin flop takes it. Operand pins are on the west edge,
 drain and status pins on the east edge. Signals route on M1 to M7, and power
 on M8 and M9 reaches the tiles' M6 supply through M7.
 

@@ -84,7 +84,7 @@ Timing is sign-off's unless the run says otherwise. Bench figures are from
 | Clock tree | port registers within 5% of the period; clock-pin slew 60 ps at TT | mean arrival 212.7 ps, port skew 12.4 ps, slew 35.9 ps, pass | mean arrival 631.8 ps at SS; port skew 50.0 ps (SS), 35.4 ps (TT), 45.1 ps (FF), pass; clock-pin slew 56.5 ps at TT, pass; register arrivals spread 109.1 ps at SS, against the 60 ps aimed at | tile-route-02, top-route-08 |
 | Flat timing | the top with every tile's SPEF, both modes, SS and FF | -- | every loaded net annotated; passes: func setup +4.8 ps at SS, hold +0.6 ps at FF; shift hold +6.3 ps at SS and +0.6 ps at FF; hold inside the tiles +6.9 ps (func) and +8.4 ps (shift) at FF | top-route-08 (`make flat-timing`) |
 | Throughput | 256 MACs a cycle | -- | 256 | bench `test=workload` |
-| Check time | at most 64 cycles | -- | 53, 56 for 4n + 1 beats | bench |
+| Check time | at most 64 cycles | -- | 53 (4n), 56 (4n + 1), 55 (4n + 2), 54 (4n + 3, 1 to 3 beats) | bench |
 | Cells | tile 53,200, top's own 39,600 planned | 30,444 synthesized | 50,972 synthesized, within 1.5 times the plan; 68,676 placed | tile-place-01, top-route-08 |
 | Utilization | tile 58% routed (57 to 59%) | 57.0% | -- (no target) | tile-route-02 |
 | Shape | tile square; top 1.1 : 1, channels at most 12 um | 86.67 um square (7,511.7 um2, goal at most 7,680) | 464.83 x 422.55 um (196,415 um2, goal at most 200,500), aspect 1.1001, channels 11.874 to 11.922 um | `make targets` |
