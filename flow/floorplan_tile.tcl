@@ -12,11 +12,10 @@ read_constraints
 # The routed tile is to sit at floorplan(utilization) of the core. The cells
 # grow twice on the way: every plain flop becomes an SDFHx1 (0.0729 um2 more
 # for a DFFHQNx1), and the scan netlist then grows by floorplan(growth) in
-# placement, the clock tree and repair. Earlier ASAP7 blocks grew 8 to 24%,
-# the more the further they missed timing. Taps are counted at one per 25 um
-# of row plus the two end caps. Example: 2,800 um2 with 3,000 flops gives
-# 3,019 um2 of scan netlist, 3,260 um2 routed at 8% and, with taps, a core
-# of 75.5 um.
+# placement, the clock tree and repair. Taps are counted at one per 25 um of
+# row plus the two end caps. Example: the tile's 3,731.3 um2 with 3,502 flops
+# gives 3,986.6 um2 of scan netlist, 4,066.3 um2 routed at 2% and, with
+# 1,878 taps, a core of 84.51 um (313 rows).
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 proc master_area {master} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
