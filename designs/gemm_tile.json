@@ -38,6 +38,7 @@
     ],
     "seconds": 2,
     "plusargs": [
+      "+test=workload",
       "+test=workload +case=basic,commit,special",
       "+test=basic +passes=8",
       "+test=commit +passes=8",

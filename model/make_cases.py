@@ -802,7 +802,22 @@ def tile_commit():
 
 TOP_CASES = [case_basic, case_formats, case_special, case_mismatch, case_repeated, case_stale_mask,
              case_protocol, case_drain_clear, case_odd_lengths, case_workload]
-TILE_CASES = [tile_basic, tile_special, tile_commit]
+# The top's sustained workload as one tile sees it: ten microbatches of 64
+# beats, each checked and committed, then a drain. Its run gives the tile's
+# activity for power.
+def tile_workload():
+    case = TileCase("workload")
+    rng = random.Random(204)
+    for _ in range(10):
+        for _ in range(64):
+            case.beat(E4M3, E4M3, gaussian_codes(rng, E4M3, 4), gaussian_codes(rng, E4M3, 4))
+        case.end([random_fp32(rng) for _ in range(4)])
+        case.command(COMMIT)
+    case.command(DRAIN)
+    return case
+
+
+TILE_CASES = [tile_basic, tile_special, tile_commit, tile_workload]
 
 
 def main():

@@ -45,6 +45,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after placement; the RTL ties scan_out low"
 
+# Power
+# The run of the sustained workload (the tile case of the same name), in
+# which the lanes take a beat in every cycle of each microbatch
+[power]
+workload = "test=workload"
+
 # Committed views
 # views/gemm_tile/ holds the LEF and Liberty that integration receives. The
 # hand-off writes them with their header line from this layout, and make
