@@ -87,9 +87,10 @@ FLAT_TILE_SPEF ?= $(TILE)/final.spef
 .PHONY: flat-timing
 flat-timing: $(FLAT_RUNS)
 
-$(FLAT_DIR)/%.rpt: $(TOP)/final.odb $(TILE)/final.odb $(VARS_gemm_tile) scripts/flat_timing.tcl scripts/flat_load.tcl
+$(FLAT_DIR)/%.rpt: $(TOP)/final.odb $(TILE)/final.odb $(VARS_gemm_tile) scripts/flat_timing.tcl scripts/flat_load.tcl \
+		scripts/liberty_copies.py
 	@mkdir -p $(@D)
-	FLOW_VARS=$(VARS_gemm_tile) FLOW_HOME=$(FLOW_HOME) \
+	FLOW_VARS=$(VARS_gemm_tile) FLOW_HOME=$(FLOW_HOME) FLAT_LIBRARY_COPIES=$(LIBERTY_COPIES) \
 	FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
 	FLAT_TOP_NETLIST=$(TOP)/final.v FLAT_TOP_SPEF=$(TOP)/final.spef \
 	FLAT_TILE_NETLIST=$(TILE)/final.v FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) \

@@ -160,8 +160,11 @@ $(eval $(call flow_stage,gemm_top,route_mend,route_mend.tcl,$(TOP)/13_eco.odb,$(
 # on the hold round's swaps, then both at both corners on all swaps.
 FLAT_MEND = $(TOP)/flat_mend
 flat_mend_setting = $(shell sed -n 's/^set flat_mend($(1)) *\([^ ;]*\).*/\1/p' $(SETTINGS_gemm_top))
-$(eval $(call content_stamp,$(TOP)/stamps/flat_mend,flow/common.tcl flow/flat_mend.tcl scripts/flat_mend.tcl scripts/flat_load.tcl constraints/gemm_top.sdc,flat_mend,$(SETTINGS_gemm_top)))
-flat_mend_sta = FLOW_VARS=$(VARS_gemm_tile) FLOW_HOME=$(FLOW_HOME) \
+$(eval $(call content_stamp,$(TOP)/stamps/flat_mend,flow/common.tcl flow/flat_mend.tcl scripts/flat_mend.tcl scripts/flat_load.tcl scripts/liberty_copies.py constraints/gemm_top.sdc,flat_mend,$(SETTINGS_gemm_top)))
+# Flat sessions read the flop libraries from copies whose clock gates pass
+# the clock in shift mode (scripts/liberty_copies.py).
+LIBERTY_COPIES = $(FLOW_BUILD)/liberty
+flat_mend_sta = FLOW_VARS=$(VARS_gemm_tile) FLOW_HOME=$(FLOW_HOME) FLAT_LIBRARY_COPIES=$(LIBERTY_COPIES) \
 	FLAT_TOP_NETLIST=$(FLAT_MEND)/routed.v FLAT_TOP_SPEF=$(FLAT_MEND)/routed.spef \
 	FLAT_TILE_NETLIST=$(TILE)/final.v FLAT_TILE_SPEF=$(TILE)/final.spef
 # $(1) round, $(2) kind, $(3) mode, $(4) corner, $(5) margin, $(6) swaps in

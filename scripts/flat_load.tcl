@@ -3,7 +3,7 @@
 # Sourced by flat_timing.tcl and flat_mend.tcl.
 
 foreach name {FLOW_VARS FLAT_CORNER FLAT_MODE FLAT_TOP_NETLIST FLAT_TOP_SPEF
-              FLAT_TILE_NETLIST FLAT_TILE_SPEF} {
+              FLAT_TILE_NETLIST FLAT_TILE_SPEF FLAT_LIBRARY_COPIES} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "$name is not set"
     }
@@ -20,8 +20,23 @@ set mode $::env(FLAT_MODE)
 # One corner a session, so that no corner's clock latency leaks into another.
 source $::env(FLOW_VARS)
 set libraries [dict get {slow WC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES} $corner]
+
+# The kit's clock gates propagate no clock with scan_en held at 1, since
+# their CLK to GCLK arcs carry a when condition. The flop libraries are
+# read from copies without it, as sign-off reads them.
+set copies $::env(FLAT_LIBRARY_COPIES)
+puts [exec python3 [file join [file dirname [info script]] liberty_copies.py] $copies {*}$::env($libraries)]
+set copied 0
 foreach file $::env($libraries) {
+    set copy [file join $copies [string trimleft [regsub {\.gz$} $file {}] /]]
+    if {[file exists $copy]} {
+        set file $copy
+        incr copied
+    }
     read_liberty $file
+}
+if {!$copied} {
+    error "no library of the $corner corner has a copy in $copies"
 }
 
 # Netlists and constraints

@@ -1,8 +1,10 @@
 # Flat timing of the top, with every tile's own netlist and parasitics
 #
 # It fails on a bad input, for example FLAT_TILE_SPEF set to the top's SPEF
-# (the tiles' nets stay unannotated), or a hold margin that the layout
-# misses (FLAT_HOLD_MARGIN=50 gives "hold slack ... is below 50 ps").
+# (the tiles' nets stay unannotated), a hold margin that the layout misses
+# (FLAT_HOLD_MARGIN=50 gives "hold slack ... is below 50 ps"), or libraries
+# that keep the clock gates' arc conditions, in shift mode (the registers
+# behind the gates are then left without a clock).
 
 if {![info exists ::env(FLAT_REPORT)] || $::env(FLAT_REPORT) eq ""} {
     error "FLAT_REPORT is not set"
@@ -63,6 +65,38 @@ if {$partial > 0} {
     lappend failures "$partial drivers are partly annotated"
 }
 
+# Clocks and checks
+# Every register must have a clock and every endpoint a timing check, in
+# both modes. check_setup prints a count line for each kind it finds, with
+# the pins below it.
+sta::redirect_string_begin
+check_setup -verbose -no_clock -unconstrained_endpoints
+set setup_lines [split [sta::redirect_string_end] \n]
+set unclocked 0
+set unconstrained 0
+set listed 0
+foreach line $setup_lines {
+    if {[string trim $line] eq ""} continue
+    if {[regexp {^Warning: There (?:are|is) (\d+) unclocked register/latch pins?\.$} $line -> count]} {
+        set unclocked $count
+    } elseif {[regexp {^Warning: There (?:are|is) (\d+) unconstrained endpoints?\.$} $line -> count]} {
+        set unconstrained $count
+    } elseif {[regexp {^\s+\S+$} $line]} {
+        incr listed
+    } else {
+        error "check_setup printed a line that is not read here: $line"
+    }
+}
+if {$listed != $unclocked + $unconstrained} {
+    error "check_setup counts [expr {$unclocked + $unconstrained}] pins but lists $listed"
+}
+if {$unclocked > 0} {
+    lappend failures "$unclocked register clock pins have no clock"
+}
+if {$unconstrained > 0} {
+    lappend failures "$unconstrained endpoints are unconstrained"
+}
+
 # Worst paths
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $report_file
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded >> $report_file
@@ -77,7 +111,8 @@ proc worst {kind pattern inside} {
     }
     return none
 }
-set lines [list "annotation: $unannotated loaded drivers unannotated, $partial partly, $unloaded without a load"]
+set lines [list "annotation: $unannotated loaded drivers unannotated, $partial partly, $unloaded without a load" \
+    "clocks: $unclocked register clock pins without a clock, $unconstrained endpoints unconstrained"]
 foreach kind {max min} {
     set name [dict get {max setup min hold} $kind]
     set total [sta::worst_slack -$kind]
