@@ -9,12 +9,17 @@ set block [ord::get_db_block]
 set out [file rootname $::env(FLOW_OUT)]
 set scripts [file dirname [info script]]
 
+# The repairs run in this session, which make starts on one thread so that
+# they repeat. Extraction and the detailed route run in sessions of their
+# own, on FLOW_ROUTE_THREADS.
+set route_threads [expr {[info exists ::env(FLOW_ROUTE_THREADS)] ? $::env(FLOW_ROUTE_THREADS) : [ord::thread_count]}]
+
 # Extraction runs in a session of its own, because extract_parasitics drops
 # the router's patches from the wires that this session goes on to edit.
 proc extract {database spef} {
     set ::env(FLOW_IN) $database
     set ::env(FLOW_SPEF_OUT) $spef
-    exec openroad -exit -no_init -threads [ord::thread_count] \
+    exec openroad -exit -no_init -threads $::route_threads \
         [file join $::scripts extract.tcl] > [file rootname $spef]_extract.log 2>@1
     foreach corner {slow fast} {
         read_spef -corner $corner $spef
@@ -245,7 +250,7 @@ set attempt 1
 while 1 {
     write_db $placed
     set ::env(FLOW_IN) $placed
-    if {![catch {exec openroad -exit -no_init -threads [ord::thread_count] \
+    if {![catch {exec openroad -exit -no_init -threads $::route_threads \
             [file join $scripts eco_route.tcl] > $log 2>@1}]} break
     set stuck_pins {}
     foreach {match pin} [regexp -all -inline \

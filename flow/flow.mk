@@ -4,17 +4,27 @@ FLOW_HOME    ?= /opt/orfs/flow
 FLOW_BUILD   ?= build/flow
 FLOW_THREADS ?= 4
 # Threads of each OpenROAD stage. Placement, the tree, repair and routing
-# give other results on other thread counts, so each stage is pinned to the
-# count at which the signed-off databases were built (tile-route-02,
-# top-route-04 to top-route-08): the tile's stages and the top's up to the
-# hold mend at 8, the top's detailed route, ECO and route mend at 12, its
-# flat mend at 4. FLOW_THREADS serves synthesis, the views and the checks.
-STAGE_THREADS_gemm_tile              ?= 8
-STAGE_THREADS_gemm_top               ?= 8
-STAGE_THREADS_gemm_top_detail_route  ?= 12
-STAGE_THREADS_gemm_top_eco           ?= 12
-STAGE_THREADS_gemm_top_route_mend    ?= 12
-STAGE_THREADS_gemm_top_flat_mend     ?= 4
+# give other results on other thread counts, so each stage is pinned: the
+# tile's stages and the top's up to detailed placement at 8, the top's
+# tree, global route, hold mend and ECO repairs at 1, its detailed route,
+# the ECO's extraction and route, and the route mend at 12, its flat mend
+# at 4. FLOW_THREADS serves synthesis, the views and the checks.
+# The top's stages that insert repair cells after the tree run on one
+# thread, because at 8 the tree stage did not repeat: two runs from one
+# placed database, side by side, put eight of its 5,206 repair cells in each
+# other's instance slots, and the detailed route differs from there
+# (runs/top-cts-repeat-01.rst). Two runs at one thread wrote the same
+# database.
+STAGE_THREADS_gemm_tile                ?= 8
+STAGE_THREADS_gemm_top                 ?= 8
+STAGE_THREADS_gemm_top_cts             ?= 1
+STAGE_THREADS_gemm_top_global_route    ?= 1
+STAGE_THREADS_gemm_top_hold_mend       ?= 1
+STAGE_THREADS_gemm_top_detail_route    ?= 12
+STAGE_THREADS_gemm_top_eco             ?= 1
+STAGE_THREADS_gemm_top_eco_route       ?= 12
+STAGE_THREADS_gemm_top_route_mend      ?= 12
+STAGE_THREADS_gemm_top_flat_mend       ?= 4
 # $(1) level, $(2) stage
 stage_threads = $(or $(STAGE_THREADS_$(1)_$(2)),$(STAGE_THREADS_$(1)))
 OPENROAD     ?= openroad
@@ -62,6 +72,7 @@ $(5): $(4) $(FLOW_BUILD)/$(1)/stamps/$(2) $(VARS_$(1))
 	cd $(FLOW_ROOT) && \
 	FLOW_HOME=$(FLOW_HOME) FLOW_VARS=$(VARS_$(1)) FLOW_SETTINGS=$(SETTINGS_$(1)) \
 	FLOW_SDC=$(FLOW_SDC_$(1)) FLOW_IN=$(4) FLOW_OUT=$(5) DESIGN_NAME=$(1) \
+	FLOW_ROUTE_THREADS=$(call stage_threads,$(1),$(2)_route) \
 	$(OPENROAD) -exit -no_init -threads $(call stage_threads,$(1),$(2)) flow/$(3) \
 	> $(5:.odb=.log) 2>&1 || { tail -20 $(5:.odb=.log); exit 1; }
 endef

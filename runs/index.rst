@@ -208,3 +208,13 @@ Overflow and DRC apply to routed runs only.
      - 0
      - 0 (both); top DRC on 405 of 2,021 windows
      - 4,040.0 (tile); top 9,938.3 (sign-off)
+   * - top-cts-repeat-01
+     - 7b5ca0a
+     - gemm_top
+     - tree stage by hand on one placed database: two runs at 8 threads side by side differ in the slots of 8 repair cells, as in rebuild-01; two at 1 thread (one under make) write the same database; the repair stage at 8 threads repeats 4 times
+     - -0.8 (flow, every run)
+     - -2.2
+     - +1.2 (flow, FF)
+     - --
+     - --
+     - 10,074.1 (top's own cells, flow)
