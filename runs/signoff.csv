@@ -6,7 +6,7 @@ gemm_tile,excepted_endpoints,0
 gemm_tile,exceptions,2
 gemm_tile,hold_slack_ns,0.006318
 gemm_tile,period_ns,1.176
-gemm_tile,power_mw,5.49515
+gemm_tile,power_mw,9.34763
 gemm_tile,setup_slack_ns,0.063784
 gemm_tile,synth_cells,30444
 gemm_tile,timed_endpoints,14276
