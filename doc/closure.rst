@@ -6,7 +6,9 @@ routed tile that sign-off passed. Its timing is set by the accumulate loop
 between the register file and the four lanes, which the requirements name
 as the tile's known risk. At the top the known risk is the operand stream,
 whose 256 bits arrive with 35% of a period left and must reach all 16
-tiles. Every tile figure here is from ``tile-route-02``. The top that
+tiles. Every tile figure here is from ``tile-route-02``, except the power
+and IR drop, which come from ``tile-power-01``, a sign-off run of the same
+layout on the tile's sustained workload. The top that
 sign-off passed is ``top-route-08``: ``top-route-04``'s routed database
 after the ECO and route mend of ``top-route-07`` and the flat mend. Its
 sign-off figures (slack, clocks, IR drop, power) are given where they are
@@ -217,14 +219,15 @@ The tile's grid has rails on M1 and M2, and straps on M5 (0.12 um) and M6
 (0.288 um) every 5.4 um, and its M6 straps are its supply pins. The
 specification gives each rail 3%, of which the tile has 0.8% and the top
 2.2%, since the drops of the two levels add. Sign-off solves each rail with
-every instance's TT power on the workload (5.50 mW in all) at 0.7 V, fed at
-the M6 pins. On ``tile-route-02``:
+every instance's TT power on the tile's sustained workload (9.35 mW in all,
+described under Power) at 0.7 V, fed at the M6 pins. On ``tile-power-01``,
+the sign-off run of ``tile-route-02``'s layout on that workload:
 
 =====  ==========  ======  =====  ==========  =========================
 Rail   Worst drop  Share   Limit  Mean drop   Worst node (x, y)
 =====  ==========  ======  =====  ==========  =========================
-VDD    1.20 mV     0.17%   0.8%   0.16 mV     34.0 um, 1.9 um
-VSS    1.23 mV     0.18%   0.8%   0.16 mV     34.0 um, 1.6 um
+VDD    1.32 mV     0.19%   0.8%   0.28 mV     34.0 um, 1.9 um
+VSS    1.34 mV     0.19%   0.8%   0.28 mV     34.0 um, 1.6 um
 =====  ==========  ======  =====  ==========  =========================
 
 Both worst nodes are in the bottom rows, below the lowest M6 strap, where a
@@ -233,61 +236,66 @@ registers and their output buffers stand together at the south edge. The
 maps use the same colour scale as every other run, from no drop to 3% of
 0.7 V, with the worst node boxed.
 
-.. figure:: ../runs/tile-route-02-ir-VDD.png
+.. figure:: ../runs/tile-power-01-ir-VDD.png
    :width: 45%
 
-   Static IR drop on VDD, ``tile-route-02``
+   Static IR drop on VDD, ``tile-power-01``
 
-.. figure:: ../runs/tile-route-02-ir-VSS.png
+.. figure:: ../runs/tile-power-01-ir-VSS.png
    :width: 45%
 
-   Static IR drop on VSS, ``tile-route-02``
+   Static IR drop on VSS, ``tile-power-01``
 
 Power
 ~~~~~
 
-Sign-off takes the activity from the bench's workload run (``+test=workload``
-with the basic, commit and special cases, 898.5 ns at 850 MHz) and reads the
-power at TT with the extracted parasitics. On ``tile-route-02`` the tile
-uses 5.50 mW (4.94 nJ over the run):
+Sign-off takes the activity from the tile bench's sustained workload
+(``+test=workload``, the tile case ``workload``). It streams ten
+microbatches of 64 beats with a beat in every cycle, checks and commits
+each one and ends with a drain, so the lanes take a beat in 64% of the
+run's 1,004 cycles (1,181.9 ns at 850 MHz). In the top's own workload a
+tile takes a beat in about 46% of the cycles. Sign-off reads the power at
+TT with the extracted parasitics, and leaves glitches out. On
+``tile-power-01`` the tile uses 9.35 mW (11.05 nJ over the run):
 
 ==============  ========  =====
 Group           mW        Share
 ==============  ========  =====
-clock network   1.272     23.2%
-sequential      2.537     46.2%
-combinational   1.686     30.7%
+clock network   1.457     15.6%
+sequential      3.294     35.2%
+combinational   4.597     49.2%
 ==============  ========  =====
 
-The same total splits into 3.666 mW internal, 1.696 mW switching and
-0.133 mW leakage (2.4%). Leakage is part of each group above, not a group
+The same total splits into 5.745 mW internal, 3.489 mW switching and
+0.113 mW leakage (1.2%). Leakage is part of each group above, not a group
 of its own. Summed by unit from sign-off's power of each instance:
 
 ===============================  ========  =====
 Unit                             mW        Share
 ===============================  ========  =====
-lanes                            2.772     50.4%
-clock tree (without the gates)   1.254     22.8%
-chain registers, drain mux       0.492     9.0%
-operand buffer                   0.319     5.8%
-register file                    0.144     2.6%
-repair buffers                   0.142     2.6%
-sequencer                        0.136     2.5%
-port buffers                     0.134     2.4%
-hold buffers                     0.074     1.3%
-checkpoint bank                  0.028     0.5%
+lanes                            5.714     61.1%
+clock tree (without the gates)   1.432     15.3%
+chain registers, drain mux       0.578     6.2%
+register file                    0.503     5.4%
+operand buffer                   0.433     4.6%
+repair buffers                   0.224     2.4%
+sequencer                        0.184     2.0%
+port buffers                     0.152     1.6%
+hold buffers                     0.074     0.8%
+checkpoint bank                  0.052     0.6%
 scan enable buffers              0.001     0.0%
 ===============================  ========  =====
 
-The register file costs little because at most one row of four entries is
-clocked in a cycle of accumulation, and the checkpoint bank's clocks stand still outside a
-commit. Of the chain unit's 0.492 mW, the 128 output flops, which run
-free, take 0.191 mW, the 128 input flops 0.168 mW and the drain and output
-multiplexers 0.132 mW.
+The register file costs little for its 9.4% of the cell area because at
+most one row of four entries is clocked in a cycle of accumulation, and
+the checkpoint bank's clocks stand still outside a commit. Of the chain
+unit's 0.578 mW, the 128 output flops, which run free, take 0.211 mW, the
+128 input flops 0.203 mW and the drain and output multiplexers 0.163 mW.
 
 SLVT cells are 9,065 of the 30,719 cells (29.5%, limit 35%), and they carry
-117.2 of the 133.4 uW of leakage. The lanes hold 6,927 of them (31.8% of
-the lanes' cells), and the register file 760 (30.3%).
+97.6 of the 113.2 uW of leakage. The lanes hold 6,927 of them (31.8% of
+the lanes' cells), and the register file 760 (30.3%). Leakage in the kit's
+Liberty depends on each cell's input state, so it follows the workload.
 
 Area
 ~~~~
@@ -462,14 +470,22 @@ end in other logic, 2,025 at a flop's D pin, 1,496 at a scan input and
 Static IR drop
 ~~~~~~~~~~~~~~
 
-Sign-off solves each rail of the top with every instance's TT power on the
-workload, the tiles' included, fed at the 165 bump points that
-``signoff/gemm_top.toml`` lists. On ``top-route-08`` the worst drop is
+Sign-off solves each rail of the top with the TT power of each of its own
+instances on the top bench's workload, and of each tile at the power of
+the tile's own sign-off run, fed at the 165 bump points that
+``signoff/gemm_top.toml`` lists. On ``top-route-08`` each tile counts at
+the 5.50 mW of ``tile-route-02``, which the tile bench's run of three
+short cases gave (41 beats in 763 cycles). There the worst drop is
 6.80 mV on VDD (0.97%) and 5.92 mV on VSS (0.85%), against the top's 2.2%
 (``top-route-04``: 6.79 mV and 5.90 mV). Both lie at (255.5, 65.6) um, at
 a long-wire clock buffer in the vertical channel between tile columns 1
-and 2. With the tile's 0.17% and 0.18%, each rail stays under 1.2% of the
-3% that the specification gives it.
+and 2. The top's drop with each tile at the 9.35 mW of ``tile-power-01``
+is not measured yet. It has a bound, though. The grid is resistive, so each
+node's drop is a sum of every current's share, none negative, and the
+tiles' currents grow 1.70 times while the top's own stay as they are. No
+node's drop can then grow more than 1.70 times, so on this grid and
+placement the top stays under 1.65% on VDD and 1.45% on VSS, and with the
+tile's 0.19% each rail stays under 1.9% of its 3%.
 
 .. figure:: ../runs/top-route-08-ir-VDD.png
    :width: 45%
@@ -484,10 +500,12 @@ and 2. With the tile's 0.17% and 0.18%, each rail stays under 1.2% of the
 Power and area
 ~~~~~~~~~~~~~~
 
-Sign-off reads the power at TT on the bench's workload (1,642.9 ns at
-850 MHz) with the extracted parasitics. On ``top-route-08`` the top uses
-101.89 mW, of which the 16 tiles take 87.92 mW (86.3%) and the top's own
-cells 13.97 mW (``top-route-04``: 101.76 mW):
+Sign-off reads the power of the top's own cells at TT on the top bench's
+workload (1,642.9 ns at 850 MHz) with the extracted parasitics, and counts
+each tile at the power of the tile's own sign-off run. On ``top-route-08``
+the top uses 101.89 mW (``top-route-04``: 101.76 mW). Its tiles count at
+the 5.50 mW of ``tile-route-02`` on the tile's short cases, 87.92 mW in
+all, and the top's own cells take 13.97 mW:
 
 ===============================  ======  =====
 Group                            mW      Share
@@ -499,8 +517,12 @@ combinational, top               6.333   6.2%
 ===============================  ======  =====
 
 The top's own 13.97 mW splits into 8.23 mW internal, 5.52 mW switching and
-0.21 mW leakage, which is part of each group above. Each tile counts with
-the power of its own sign-off run (5.50 mW on the same workload).
+0.21 mW leakage, which is part of each group above.
+
+The top's power with each tile at the 9.35 mW of its sustained workload
+(``tile-power-01``) is not measured yet. As an estimate only, 16 tiles at
+9.348 mW and the top's own 13.97 mW add up to about 163.5 mW, of which
+149.6 mW (91.5%) is the tiles'.
 
 The die is 464.832 x 422.550 um (196,414.8 um2, goal at most 200,500),
 1.1001 to 1, with channels of 11.874 to 11.922 um. The 16 tiles take
@@ -542,8 +564,7 @@ The tile's figures come from four sources, all on ``tile-route-02``
 (commit ``04bed38``, the database that sign-off read):
 
 - ``signoff run signoff/gemm_tile.toml -j 4 --record``, which gave SIGNOFF
-  PASS, for the slacks of each corner, the clock figures, the power and the
-  IR drop.
+  PASS, for the slacks of each corner and the clock figures.
 - ``make targets-tile``, for the utilization, the SLVT share and the
   register file's share, port and loop slacks.
 - The project's own OpenSTA sessions on ``build/flow/gemm_tile/final.odb`` with
@@ -557,8 +578,14 @@ The tile's figures come from four sources, all on ``tile-route-02``
   arrivals, port skew and worst clock-pin slew agree with sign-off to
   0.1 ps.
 - Cells grouped by module and instance name on the routed database, for the
-  area by unit, and the same groups over sign-off's power of each instance,
-  for the power by unit.
+  area by unit.
+
+The power, the IR drop, the power by unit (the same groups over
+sign-off's power of each instance) and the SLVT cells' share of the
+leakage come from ``tile-power-01``: ``make signoff-tile`` on the rebuilt
+tile, whose views equal ``tile-route-02``'s, with the flow at commit
+``7b5ca0a`` and the sign-off configuration at ``e3b5d60``. It gave SIGNOFF
+PASS.
 
 The shift mode was not timed again here, and its sign-off figures are in
 the run record of ``tile-route-02``.

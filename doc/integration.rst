@@ -289,17 +289,21 @@ status and Ordering and collisions. The recovery rules are in
 Power figures and known limitations
 -----------------------------------
 
-Sign-off measures power at TT and 850 MHz with the activity of the bench's
-sustained workload, which runs at 256 MACs a cycle. A tile uses 5.50 mW
-(``tile-route-02``), and the whole block 101.89 mW, 87.92 mW of it in the 16
-tiles (``top-route-08``).
+Sign-off measures power at TT and 850 MHz with extracted parasitics. A
+tile uses 9.35 mW on the tile bench's sustained workload, a beat in 64% of
+its cycles (``tile-power-01``). The top's own cells use 13.97 mW on the top
+bench's workload, and the whole block 101.89 mW (``top-route-08``), but that
+total counts each tile at 5.50 mW, its power on three short cases. The
+block's power with tiles at 9.35 mW is not measured yet, and
+*Blairmore-GEMM closure*, Power and area, gives an estimate of it.
 
-Both levels are signed off (``tile-route-02``, ``top-route-08``). Hold
-inside the block is small at FF: sign-off's worst there is +3.3 ps, and
-flat timing's +0.6 ps, both on paths between the block's own registers;
-every input path meets hold at every corner. The committed views
-of ``gemm_top`` are ``top-route-08``'s. Known misses of the project's own
-targets, which sign-off's limits do not bind, are listed in
+The block is not signed off yet. The tile passes its sign-off
+(``tile-power-01``), and ``top-route-08`` passed the top's, but ``make
+signoff`` from a clean checkout builds another top than the one whose views
+are committed (``top-route-08``'s), so those views stand for that GDS alone.
+Hold inside the block is small at FF on ``top-route-08``: sign-off's worst
+there is +3.3 ps, on paths between the block's own registers, and every
+input path meets hold at every corner. What stands open is listed in
 *Blairmore-GEMM release 1.0*, What is open.
 
 The ``when`` condition of the kit's clock gates, described under Hand-off,

@@ -1,12 +1,16 @@
 Blairmore-GEMM release 1.0
 ==========================
 
-Release 1.0 is the design of commit ``24821b2``: both levels signed off,
-and ``signoff run --release`` at each level on the databases that that
-commit's ``make`` builds. The commits after it change documentation and
-run records only; the RTL, benches, constraints, flow scripts, sign-off
-configurations, committed views and ``runs/signoff.csv`` are those of
-``24821b2``.
+Release 1.0 is the design of commit ``24821b2``, with ``signoff run
+--release`` passing at each level on the databases that the signed-off
+build holds. It is not signed off as the requirements define it: one
+``make signoff`` from a clean checkout must give SIGNOFF PASS at every
+level with the project's scripts passing, and that run does not rebuild its
+top (What is open, below). Its tile power and IR drop were also judged on a
+tile activity far below the sustained rate, and its flat timing in shift
+mode left the registers behind the clock gates untimed. The commits after
+it change these; the design after them is not signed off either until that
+run passes, and ``signoff/pending`` lists what stands open.
 
 Contents
 --------
@@ -54,8 +58,16 @@ parasitics, and ``make views`` found the committed views equal to it.
 What is open
 ------------
 
-The release goes out with these known misses of the project's own aims,
-none of which a sign-off limit or a requirement's bound binds:
+The release goes out unsigned, with these known misses:
+
+- Its tile power (5.50 mW, ``tile-route-02``) and both levels' IR drop come
+  from the tile bench's run of three short cases, in which the lanes take a
+  beat in about 5% of the cycles. On the tile's sustained workload the same
+  layout uses 9.35 mW (``runs/tile-power-01.rst``). The top's power and IR
+  drop at that activity are not measured on release 1.0.
+- Its flat timing in shift mode read the kit's clock-gate arcs with their
+  conditions, so it timed none of the registers behind a clock gate, in the
+  tiles or at the top, and its shift figures leave them out.
 
 - The top's register arrivals spread over 109.1 ps at SS, against the
   60 ps that the clock plan aimed at, and the top holds about 7,480 hold

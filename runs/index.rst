@@ -218,3 +218,13 @@ Overflow and DRC apply to routed runs only.
      - --
      - --
      - 10,074.1 (top's own cells, flow)
+   * - tile-power-01
+     - 7b5ca0a (layout), e3b5d60 (configuration)
+     - gemm_tile
+     - whole sign-off run of the rebuilt tile (views equal to tile-route-02's) with power and IR drop on the tile case workload, SIGNOFF PASS, 29 checks; 9.35 mW (5.50 on the short cases), IR drop 0.19% a rail
+     - +63.8 (sign-off, SS)
+     - 0
+     - +12.3 (sign-off, SS); +6.3 (FF)
+     - 0
+     - 0 router markers; DRC 0
+     - 4,040.0 (sign-off)

@@ -29,21 +29,37 @@ operand fan-out, clock trees, IR drop, power and area), and
 
 ## Status
 
-Both levels are signed off. The tile: `signoff run signoff/gemm_tile.toml`
-gives SIGNOFF PASS on its routed GDS on the specification's 58% outline
-(die 7,511.7 um2 against a goal of at most 7,680; `runs/tile-route-02.rst`).
-The top: `signoff run signoff/gemm_top.toml -j 12 --record` gives SIGNOFF
-PASS, 30 checks passed, on `top-route-08` (`runs/top-route-08.rst`, commit
-`76e16ed`), and `make flat-timing` passes in func and shift at SS and FF.
-Release 1.0 is the design of commit `24821b2`: `signoff run --release`
-gives SIGNOFF PASS at both levels on it (the tile 29 checks, the top 31,
-nothing open; *Blairmore-GEMM release 1.0*), and the
-targets table below gives the figures of the recorded runs that the
-release runs matched. Later commits change documentation and records only.
+The design is not signed off. It is signed off when one `make signoff` from
+a clean checkout gives SIGNOFF PASS at both levels and the project's own
+checks pass, and that run has not passed yet:
 
-`make signoff` on a clean clone rebuilds the tile exactly, but builds
-another top, which fails sign-off's `rebuilt` against the committed top
-views and passes the rest (`runs/rebuild-01.rst`; What is open, below).
+- The tile passes. `make` rebuilds it byte for byte, and `signoff run
+  signoff/gemm_tile.toml` gives SIGNOFF PASS, 29 checks passed, with its
+  power taken from the tile bench's sustained workload (9.35 mW;
+  `runs/tile-power-01.rst`, commit `e3b5d60`).
+- The committed top views are `top-route-08`'s, which passed the top's
+  sign-off (`runs/top-route-08.rst`, commit `76e16ed`). A clean build gives
+  another top (`runs/rebuild-01.rst`), because the top's tree stage at 8
+  threads puts some repair cells into instance slots in an order that
+  changes from run to run (`runs/top-cts-repeat-01.rst`). The flow now runs
+  the top's repairing stages on one thread, and the tree stage then wrote
+  the same database twice. A top built that way has not been routed and
+  signed off yet, and `signoff/pending` lists the miss.
+- `top-route-08`'s power (101.9 mW) and IR drop (0.97% VDD, 0.85% VSS)
+  count each tile at 5.50 mW, its power on three short tile cases. The top
+  has not been measured with its tiles at 9.35 mW. A static drop grows at
+  most in proportion to the currents, and the tiles' currents grow 1.70
+  times, so the top's drop stays under 1.65% against its 2.2% share; this
+  is a bound worked out from `top-route-08`, not a run.
+- Flat timing in shift mode on `top-route-08` left every register behind a
+  clock gate without a clock, so it timed none of them. It now reads flop
+  libraries whose clock gates pass the clock, and fails on a register
+  without a clock or an unconstrained endpoint, but it has not been run on
+  a top since.
+
+Release 1.0 is commit `24821b2`, whose `signoff run --release` passed at
+both levels on the `tile-route-02` and `top-route-08` databases; it is not
+signed off in the sense above (*Blairmore-GEMM release 1.0*).
 
 `top-route-08` was built by `make`'s stages, in several runs: `top-route-04`'s
 floorplan, placement, tree and route (flow at commit `d83280f`); the ECO
@@ -54,8 +70,7 @@ the route mend (`make top-route-mend`), which routed the ECO's three last
 router violations away; and the flat mend (`make top-flat-mend`), which
 swapped 65 top-level cells between threshold-voltage flavours, no wire
 moved, where flat timing with every tile's netlist and parasitics missed
-or nearly missed what sign-off through the tiles' views met. `signoff/pending`
-is empty.
+or nearly missed what sign-off through the tiles' views met.
 
 `make handoff` writes each level's views for integration into
 `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlist, and the SPEF
@@ -82,7 +97,7 @@ Timing is sign-off's unless the run says otherwise. Bench figures are from
 | Clock, setup | 1.176 ns (850 MHz) | +63.8 ps at SS func, +5.82 ns shift | +8.0 ps at SS func, +118.0 ps at TT, +176.2 ps at FF; +5.40 ns shift | tile-route-02, top-route-08 |
 | Hold | 8 ps uncertainty, 10 ps margin in the flow | +6.3 ps at FF, func and shift | +6.3 ps at SS, +3.8 ps at TT, +3.3 ps at FF, func and shift | tile-route-02, top-route-08 |
 | Clock tree | port registers within 5% of the period; clock-pin slew 60 ps at TT | mean arrival 212.7 ps, port skew 12.4 ps, slew 35.9 ps, pass | mean arrival 631.8 ps at SS; port skew 50.0 ps (SS), 35.4 ps (TT), 45.1 ps (FF), pass; clock-pin slew 56.5 ps at TT, pass; register arrivals spread 109.1 ps at SS, against the 60 ps aimed at | tile-route-02, top-route-08 |
-| Flat timing | the top with every tile's SPEF, both modes, SS and FF | -- | every loaded net annotated; passes: func setup +4.8 ps at SS, hold +0.6 ps at FF; shift hold +6.3 ps at SS and +0.6 ps at FF; hold inside the tiles +6.9 ps (func) and +8.4 ps (shift) at FF | top-route-08 (`make flat-timing`) |
+| Flat timing | the top with every tile's SPEF, both modes, SS and FF | -- | every loaded net annotated; func setup +4.8 ps at SS, hold +0.6 ps at FF, hold inside the tiles +6.9 ps at FF; shift not timed behind the clock gates, to be run again | top-route-08 (`make flat-timing`) |
 | Throughput | 256 MACs a cycle | -- | 256 | bench `test=workload` |
 | Check time | at most 64 cycles | -- | 53 (4n), 56 (4n + 1), 55 (4n + 2), 54 (4n + 3, 1 to 3 beats) | bench |
 | Cells | tile 53,200, top's own 39,600 planned | 30,444 synthesized | 50,972 synthesized, within 1.5 times the plan; 68,676 placed | tile-place-01, top-route-08 |
@@ -92,9 +107,9 @@ Timing is sign-off's unless the run says otherwise. Bench figures are from
 | SLVT share | at most 35% of cells | 29.5% | 18.6% of its own cells (top-route-08) | `make targets` |
 | Register file | at most 30% of tile cell area | 9.4%, loop slack +83.9 ps at SS | -- | `make targets` |
 | Operand reach | 4 cycles to the farthest tile | -- | 4 stages to every tile, the farthest 561.3 um from the port | `make targets` |
-| Static IR drop | 3% a rail: 0.8% tile, 2.2% top | 0.17% VDD, 0.18% VSS | 0.97% VDD, 0.85% VSS | tile-route-02, top-route-08 |
+| Static IR drop | 3% a rail: 0.8% tile, 2.2% top | 0.19% VDD, 0.19% VSS (tile's sustained workload) | 0.97% VDD, 0.85% VSS with each tile at 5.50 mW from short tile cases; not yet measured with tiles at 9.35 mW | tile-power-01, top-route-08 |
 | DRC, LVS | clean | 0, pass | 0, pass (DRC on 405 of 2,021 windows; 0 router violations) | tile-route-02, top-route-08 |
-| Power | at 850 MHz on the workload | 5.50 mW (TT) | 101.9 mW (TT) | tile-route-02, top-route-08 |
+| Power | at 850 MHz on the workload | 9.35 mW (TT, tile's sustained workload) | 101.9 mW (TT) with each tile at 5.50 mW from short tile cases; not yet measured with tiles at 9.35 mW | tile-power-01, top-route-08 |
 | Coverage | 90% of lines and branches | 99.4%, 99.1% | 99.7%, 99.6% | CI, top-route-08 |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | 28 of 30, 16 of 20 | CI, top-route-08 |
 | Scan chains | about 2,500 flops at most | 2 x 1,751, shift passes on the final netlist | 6 x about 1,758 of its own; the 32 tile chains two flops longer with the edge registers; all 38 chains shift on top-route-08's final netlists | `make scan-shift-tile` (tile-route-02), `make scan-shift-top` (top-route-08) |
@@ -118,29 +133,27 @@ Timing is sign-off's unless the run says otherwise. Bench figures are from
   at 12 threads on `top-route-07`, and the mend's 1 h 36 min, since their
   first iterations walk the whole die and every scan input's net is routed
   again to avoid DRT-1231.
-- `make signoff` from a clean clone on an empty build folder does not
-  rebuild the signed-off top (`runs/rebuild-01.rst`). The tile repeats
-  `tile-route-02` byte for byte and gives SIGNOFF PASS in the plain and the
-  release run. The top's tree stage puts 8 of its 5,206 repair cells into
-  other instance slots than in `top-route-04` (same names, places and
-  connections), the only difference found in the router's input, and the
-  detailed route, and all after it, differ. That top gives SIGNOFF FAIL, in the
-  plain and in the release run, on `rebuilt` alone: its Liberty differs
-  from the committed `views/gemm_top` (`top-route-08`'s) in 62 to 117
-  entries a corner, up to 27 ps among those printed. Its other 29 checks
-  pass, `record` among them (every figure within 2% of `runs/signoff.csv`:
-  setup +10.8 ps at SS, hold +2.4 ps at FF), and so do all the project's
-  checks (flat timing, targets, both scan shifts, both floorplan checks,
-  `gatesim-flat`). Six runs of the tree stage by hand repeated one another,
-  at 4 and at 8 threads, but matched neither `make` build; the cause was
-  not found. Until the top's build repeats, the committed top views stand
-  for `top-route-08`'s GDS only, and a top rebuilt by `make` needs its own
-  views.
+- `make signoff` from a clean clone does not rebuild the signed-off top
+  (`runs/rebuild-01.rst`). That rebuilt top gave SIGNOFF FAIL on `rebuilt`
+  alone: its Liberty differs from the committed `views/gemm_top` in 62 to
+  117 entries a corner, up to 27 ps among those printed, while its other 29
+  checks and all the project's checks passed. The cause is the tree stage's
+  repair at 8 threads (`runs/top-cts-repeat-01.rst`), and the flow now runs
+  the top's repairing stages on one thread. Whether a whole top then repeats
+  needs two builds to the end, and the top's views must be committed anew
+  from such a build.
 - `make top-check` failed on every top floorplan since the tiles were put
   on the M5 tracks (commit `6a327c0`), on its own rule that all channels be
   equal, and had not been run on a top until the rebuild above; the rule
   now allows the planned width within one M5 pitch (commit `fdf76f1`), and
   passes on the rebuild's top.
+- Four tile mutants survive the tile bench (`tile-power-01`, 26 of 30
+  caught, the bar): a stuck fraction bit in one lane's NaN decode
+  (`fp8_decode`), a stuck input of one leading-zero count
+  (`leading_zero_count`), the sequencer's `available` condition stuck at
+  equal groups (`tile_sequencer`), and a stuck mantissa test in one lane's
+  infinity decode (`fp_add`). No test has been written for them yet. A
+  trial in which the top's bench drove one tile caught the last of the four.
 - Mutants that survive at the top and that no test at the ports can reach:
   the comparator's start waiting for the checksum lanes (the lanes always
   finish first), an inverted clock on one operand-buffer clock gate, the tag
