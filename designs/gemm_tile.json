@@ -46,7 +46,9 @@
       "+test=special +passes=16 +seed=2",
       "+test=reset +case=commit +passes=4",
       "+test=reset +case=special +passes=4 +seed=2",
-      "+test=reset +case=basic +passes=4 +seed=3"
+      "+test=reset +case=basic +passes=4 +seed=3",
+      "+test=workload +case=codes,infinities,normalize",
+      "+test=codes +case=codes,infinities,normalize +passes=4"
     ]
   },
   "spec": "doc/plan.rst",

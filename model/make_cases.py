@@ -817,7 +817,261 @@ def tile_workload():
     return case
 
 
-TILE_CASES = [tile_basic, tile_special, tile_commit, tile_workload]
+# special codes, infinities and normalization
+
+E4M3_NAN_CODES = (E4M3_NAN, 0xFF)
+E5M2_SPECIAL_CODES = (E5M2_INF, E5M2_NEGATIVE_INF, 0x7D, E5M2_NAN, 0x7F, 0xFD, 0xFE, 0xFF)
+NEGATIVE_INF32 = gm.SIGN32 | gm.INF32
+
+
+def nonzero_codes(rng, fmt, count=4, positive=False):
+    codes = []
+    while len(codes) < count:
+        code = gm.encode_fp8(gaussian(rng), fmt) & (0x7F if positive else 0xFF)
+        if code & 0x7F:
+            codes.append(code)
+    return codes
+
+
+def power_code(fmt, exponent, negative=0, fraction=0):
+    bias, width = (7, 3) if fmt == E4M3 else (15, 2)
+    assert 1 <= exponent + bias <= (15 if fmt == E4M3 else 30)
+    return negative << 7 | (exponent + bias) << width | fraction
+
+
+def adder_leading_bit(x, y):
+    """Bit of the lane adder's total that holds the leading one of x + y.
+
+    Bit 28 weighs the top bit of the larger operand, and bit 29 takes its
+    carry. x and y are finite exact values. None for a zero sum.
+    """
+    terms = [value for value in (x, y) if value[2]]
+    if not terms:
+        return None
+    top = max(value[2].bit_length() - 1 + value[3] for value in terms)
+    base = min(value[3] for value in terms)
+    total = abs(sum((-value[2] if value[1] else value[2]) << (value[3] - base) for value in terms))
+    shift = base - (top - 28)
+    total = total << shift if shift >= 0 else total >> -shift
+    return total.bit_length() - 1 if total else None
+
+
+def chain_for(local, bit, chain_larger):
+    """A chain_in value whose sum with the local sum has its leading one on bit."""
+    value = gm.fp32_value(local)
+    top = value[2].bit_length() - 1 + value[3]
+    fallback = []
+    for high in range(top - 26, top + 3):
+        for low in range(high - 25, high + 1):
+            for magnitude in sorted({(1 << (high - low)) + 1, (1 << (high - low)) - 1, 1 << (high - low)}):
+                if not magnitude or magnitude >> 24:
+                    continue
+                for sign in (1 - value[1], value[1]):
+                    chain = gm.round_fp32(sign, magnitude, low)
+                    candidate = gm.fp32_value(chain)
+                    base = min(candidate[3], low, value[3])
+                    exact = candidate[2] << candidate[3] - base
+                    if candidate[0] != gm.FINITE or exact != magnitude << low - base:
+                        continue
+                    if adder_leading_bit(candidate, value) != bit:
+                        continue
+                    if (exact >= value[2] << value[3] - base) == chain_larger:
+                        return chain
+                    fallback.append(chain)
+    assert fallback, (local, bit)
+    return fallback[0]
+
+
+def tile_codes():
+    case = TileCase("codes")
+    rng = random.Random(205)
+    specials = [(E4M3, code) for code in E4M3_NAN_CODES] + [(E5M2, code) for code in E5M2_SPECIAL_CODES]
+    for n, (fmt, code) in enumerate(specials):
+        partner = n % 2
+
+        # column side: lane p meets the code at beat (p + turn) mod 4, where row p is zero
+        for turn in range(4):
+            for k in range(4):
+                rows = nonzero_codes(rng, partner)
+                cols = nonzero_codes(rng, fmt)
+                for p in range(4):
+                    if (p + turn) % 4 == k:
+                        cols[p] = code
+                        rows[p] = 0
+                case.beat(partner, fmt, rows, cols)
+            case.end([random_fp32(rng) for _ in range(4)])
+            case.command(DRAIN)
+            case.command(CLEAR)
+
+        # row side: row r meets the code at beat (r + turn) mod 4, where column r - 1 is zero
+        turn = n % 4
+        for k in range(4):
+            rows = nonzero_codes(rng, fmt)
+            cols = nonzero_codes(rng, partner)
+            for r in range(4):
+                if (r + turn) % 4 == k:
+                    rows[r] = code
+                    cols[(r + 3) % 4] = 0
+            case.beat(fmt, partner, rows, cols)
+        case.end([random_fp32(rng) for _ in range(4)])
+        case.command(DRAIN)
+        case.command(CLEAR)
+    return case
+
+
+def tile_infinities():
+    case = TileCase("infinities")
+    rng = random.Random(206)
+
+    # chain_in against each class of local sum (None is a finite value)
+    pairs = [
+        (gm.INF32, E5M2_NEGATIVE_INF), (NEGATIVE_INF32, E5M2_INF),
+        (gm.INF32, E5M2_INF), (NEGATIVE_INF32, E5M2_NEGATIVE_INF),
+        (gm.INF32, None), (NEGATIVE_INF32, None),
+        (0x7F800001, None), (0xFFC00000, E5M2_INF),
+        (0x7FFFFFFF, E5M2_NEGATIVE_INF), (None, E5M2_NAN),
+        (gm.INF32, 0xFD), (None, E5M2_NEGATIVE_INF),
+    ]
+    for turn in range(len(pairs)):
+        chosen = [pairs[(turn + 3 * p) % len(pairs)] for p in range(4)]
+        count = 1 + turn % 3
+        for k in range(count):
+            cols = nonzero_codes(rng, E5M2)
+            if k == turn % count:
+                cols = [cols[p] if code is None else code for p, (_, code) in enumerate(chosen)]
+            case.beat(E4M3, E5M2, nonzero_codes(rng, E4M3, positive=True), cols)
+        case.end([random_fp32(rng) if chain is None else chain for chain, _ in chosen])
+        case.command(DRAIN)
+        case.command(CLEAR)
+
+    # every sign pattern of infinite entries in a column sum
+    for pattern in range(16):
+        rows = [code | (pattern >> r & 1) << 7 for r, code in enumerate(nonzero_codes(rng, E4M3, positive=True))]
+        case.beat(E4M3, E5M2, nonzero_codes(rng, E4M3), nonzero_codes(rng, E5M2))
+        case.beat(E4M3, E5M2, rows, [E5M2_INF, E5M2_NEGATIVE_INF] * 2)
+        case.end([random_fp32(rng) for _ in range(4)])
+        case.command(DRAIN)
+        case.command(CLEAR)
+
+    # infinite entries take infinite, NaN and finite dot products
+    steps = [
+        (E5M2_INF, E5M2_NEGATIVE_INF), (E5M2_NEGATIVE_INF, E5M2_INF),
+        (E5M2_INF, E5M2_INF), (E5M2_NEGATIVE_INF, E5M2_NEGATIVE_INF),
+        (E5M2_INF, None), (None, E5M2_NEGATIVE_INF),
+        (E5M2_NEGATIVE_INF, E5M2_NAN), (None, None),
+    ]
+    for turn in range(len(steps)):
+        chosen = [steps[(turn + 2 * p) % len(steps)] for p in range(4)]
+        for group in range(2):
+            for k in range(4):
+                cols = nonzero_codes(rng, E5M2)
+                if k == (turn + group) % 4:
+                    cols = [cols[p] if step[group] is None else step[group] for p, step in enumerate(chosen)]
+                case.beat(E4M3, E5M2, nonzero_codes(rng, E4M3), cols)
+            if group == 0 and turn % 2:
+                case.end([random_fp32(rng) for _ in range(4)])
+        case.end([random_fp32(rng) for _ in range(4)])
+        case.command(DRAIN)
+        case.command(CLEAR)
+    return case
+
+
+def tile_normalize():
+    case = TileCase("normalize")
+    rng = random.Random(207)
+    lanes = range(4)
+
+    # Dot products with their leading one on every bit and a zero bit below
+    # it. Products of +2^15 and -2^15 cancel and leave a third, or up to
+    # three products add up. The first product is a signed zero, and the
+    # others are summed against its sign, so each sign of the sum meets both
+    # leading-zero counts. A positive dot product adds to a larger entry and
+    # a negative one to a smaller entry, because a wrong count shows only in
+    # the alignment of the larger operand. Two products that cancel exactly
+    # add to small entries.
+    column_beats = [[power_code(E4M3, p, fraction=7 if 0 < k < 3 else 0) for p in lanes] for k in range(4)]
+    cancel = [power_code(E5M2, 15), power_code(E5M2, 15, 1)]
+    big = [power_code(E5M2, 10, fraction=1), power_code(E5M2, 10, fraction=3)]
+    targets = [(bit, negative, against) for bit in range(26) for negative in (0, 1) for against in (0, 1)]
+    targets += [(None, 0, against) for against in (0, 1) for _ in range(2)]
+    for start in range(0, len(targets), 4):
+        entry_rows = []
+        rows = []
+        for r, (bit, negative, against) in enumerate(targets[start:start + 4]):
+            if bit is None:
+                row = [against << 7] + cancel + [0]
+                top = -12 - 8 * (start // 4 % 2)
+            elif bit <= 22:
+                row = [against << 7] + cancel + [power_code(E5M2, bit - 7, negative)]
+                top = bit - 7 + (-3 if negative else 1)
+            else:
+                row = [against << 7] + [big[bit > 24] | negative << 7 if k < bit - 22 else 0 for k in range(3)]
+                top = bit - 12 + (-3 if negative else 1)
+            rows.append(row)
+            top = min(top, 15)
+            entry_rows.append([power_code(E5M2, exponent, r % 2, fraction) if exponent >= -14 else 0
+                               for exponent, fraction in ((top - 15, 3), (top, 3), (top - 5, 1), (top - 10, 2))])
+            for p in lanes:
+                pairs = [(gm.decode_fp8(row[k], E5M2), gm.decode_fp8(column_beats[k][p], E4M3)) for k in range(4)]
+                dot = gm.dot_product(pairs, gm.FP8_WINDOW)
+                assert dot[2].bit_length() - 1 == (-1 if bit is None else bit) and dot[1] == negative
+        for group in (entry_rows, rows):
+            for k in range(4):
+                case.beat(E5M2, E4M3, [row[k] for row in group], column_beats[k])
+        case.end([random_fp32(rng) for _ in lanes])
+        case.command(DRAIN)
+        case.command(CLEAR)
+
+    # The next group cancels an entry of 2520 * 2^p down to one bit, which
+    # lands on every bit of the adder's total from 3 to 28, and bit 29 is a
+    # sum that doubles the entry.
+    entry_row = power_code(E5M2, 4, fraction=3)
+    entry_columns = [power_code(E4M3, 4 + p, fraction=7) for p in lanes]
+    column_beats = [entry_columns] * 3 + [[power_code(E4M3, p) for p in lanes]]
+    reached = {p: set() for p in lanes}
+    targets = list(range(3, 30)) + [11]
+    for start in range(0, len(targets), 4):
+        rows = []
+        for r, bit in enumerate(targets[start:start + 4]):
+            negative = r % 2
+            if bit == 29:
+                rows.append([entry_row | negative << 7] * 3 + [0])
+            else:
+                rows.append([entry_row | (1 - negative) << 7] * 3 + [power_code(E5M2, bit - 17, negative)])
+        for _ in range(3):
+            case.beat(E5M2, E4M3, [entry_row | (r % 2) << 7 for r in range(4)], entry_columns)
+        case.end([random_fp32(rng) for _ in lanes])
+        for r, row in enumerate(rows):
+            for p in lanes:
+                pairs = [(gm.decode_fp8(row[k], E5M2), gm.decode_fp8(column_beats[k][p], E4M3)) for k in range(4)]
+                dot = gm.dot_product(pairs, gm.FP8_WINDOW)
+                reached[p].add(adder_leading_bit(gm.fp32_value(case.tile.entries[r][p]), dot))
+        for k in range(4):
+            case.beat(E5M2, E4M3, [row[k] for row in rows], column_beats[k])
+        case.end([random_fp32(rng) for _ in lanes])
+        case.command(DRAIN)
+        case.command(CLEAR)
+    assert all(reached[p] == set(range(3, 30)) for p in lanes), reached
+
+    # chain_in cancels a local sum that is a power of two, larger than it
+    # and then smaller, so that lane p's leading one lands on every bit
+    case.beat(E4M3, E4M3, [ONE] * 4, [power_code(E4M3, 3), power_code(E4M3, -2, 1), power_code(E4M3, 0),
+                                       power_code(E4M3, 6, 1)])
+    case.end([random_fp32(rng) for _ in lanes])
+    local = [gm.column_sum([case.tile.entries[r][p] for r in range(4)]) for p in lanes]
+    for chain_larger in (True, False):
+        reached = {p: set() for p in lanes}
+        for turn in range(26):
+            chain = [chain_for(local[p], 4 + (turn + 7 * p) % 26, chain_larger) for p in lanes]
+            for p in lanes:
+                reached[p].add(adder_leading_bit(gm.fp32_value(chain[p]), gm.fp32_value(local[p])))
+            case.end(chain)
+        assert all(reached[p] == set(range(4, 30)) for p in lanes), reached
+    case.command(DRAIN)
+    return case
+
+
+TILE_CASES = [tile_basic, tile_special, tile_commit, tile_workload, tile_codes, tile_infinities, tile_normalize]
 
 
 def main():

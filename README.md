@@ -111,7 +111,7 @@ Timing is sign-off's unless the run says otherwise. Bench figures are from
 | DRC, LVS | clean | 0, pass | 0, pass (DRC on 405 of 2,021 windows; 0 router violations) | tile-route-02, top-route-08 |
 | Power | at 850 MHz on the workload | 9.35 mW (TT, tile's sustained workload) | 101.9 mW (TT) with each tile at 5.50 mW from short tile cases; not yet measured with tiles at 9.35 mW | tile-power-01, top-route-08 |
 | Coverage | 90% of lines and branches | 99.4%, 99.1% | 99.7%, 99.6% | CI, top-route-08 |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | 28 of 30, 16 of 20 | CI, top-route-08 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 28 of 30, 16 of 20 | CI, top-route-08 |
 | Scan chains | about 2,500 flops at most | 2 x 1,751, shift passes on the final netlist | 6 x about 1,758 of its own; the 32 tile chains two flops longer with the edge registers; all 38 chains shift on top-route-08's final netlists | `make scan-shift-tile` (tile-route-02), `make scan-shift-top` (top-route-08) |
 | Netlists against the model | bit-exact | -- | `make gatesim-flat` passes on top-route-08's final netlist with tile-route-02's in all 16 places: 60 runs, 144,640 drain beats and 8,130 status words | top-route-08 |
 
@@ -147,13 +147,14 @@ Timing is sign-off's unless the run says otherwise. Bench figures are from
   equal, and had not been run on a top until the rebuild above; the rule
   now allows the planned width within one M5 pitch (commit `fdf76f1`), and
   passes on the rebuild's top.
-- Four tile mutants survive the tile bench (`tile-power-01`, 26 of 30
-  caught, the bar): a stuck fraction bit in one lane's NaN decode
-  (`fp8_decode`), a stuck input of one leading-zero count
-  (`leading_zero_count`), the sequencer's `available` condition stuck at
-  equal groups (`tile_sequencer`), and a stuck mantissa test in one lane's
-  infinity decode (`fp_add`). No test has been written for them yet. A
-  trial in which the top's bench drove one tile caught the last of the four.
+- One tile mutant survives the tile bench (`signoff run --only mutants`, 29
+  of 30 caught): the sequencer's `available` condition stuck at equal
+  groups (`tile_sequencer`). It changes the design only when a group
+  completes while three are pending, which needs beats between `ctl_end`
+  and the column-sum token's departure, and the top never sends them. A
+  k-induction proof on a scratch copy of the sequencer, under that input
+  rule, found the state unreachable; the proof is not kept in the
+  repository.
 - Mutants that survive at the top and that no test at the ports can reach:
   the comparator's start waiting for the checksum lanes (the lanes always
   finish first), an inverted clock on one operand-buffer clock gate, the tag
