@@ -56,6 +56,13 @@ threads (``STAGE_THREADS_gemm_top_eco_route``), since the router repeated
 on its own input at other thread counts (``rebuild-01``). On one thread the
 tree stage took about 15 minutes where it took about 12 at 8.
 
+The global route stage (``flow/global_route.tcl``), now on one thread, was
+run by hand beside ``make``'s run on the tree database that both runs of
+the tree stage wrote. It took 52 minutes, and both wrote the same
+``11_global_route.odb`` (``e5bb365b...``), with setup +1.2 ps and hold
+-15.9 ps in the flow. The hold mend that followed under ``make`` left the
+database as it was.
+
 Not checked here
 ----------------
 
