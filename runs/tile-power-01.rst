@@ -103,3 +103,12 @@ tiles' currents grow 1.70 times and the top's own cells' stay as they are,
 so no node's drop can grow more than 1.70 times: at most 1.65% on VDD and
 1.45% on VSS, under the top's 2.2% share. That bound holds for
 ``top-route-08``'s grid and placement, and it is no measurement.
+
+Again at commit ``867c18f``
+---------------------------
+
+With the tile cases ``codes``, ``infinities`` and ``normalize`` added to
+the tile bench (two more runs), ``make signoff-tile`` gave SIGNOFF PASS
+again, 29 checks passed, with the same power (9.348 mW) and IR drop. The
+mutant check caught 29 of 30 (control 20 of 20); its one survivor is the
+sequencer's ``available`` condition.
