@@ -228,3 +228,13 @@ Overflow and DRC apply to routed runs only.
      - 0
      - 0 router markers; DRC 0
      - 4,040.0 (sign-off)
+   * - top-route-09
+     - f887bce (flow), 0101d8c (views)
+     - gemm_top
+     - make from an empty build folder, the tree, global route, hold mend and ECO repair on one thread; whole sign-off run SIGNOFF PASS, 30 checks, with each tile at its sustained-workload power (163.53 mW; IR drop 1.62% VDD, 1.41% VSS); flat timing passes in both modes at SS and FF with every register clocked
+     - +11.9 (sign-off, SS)
+     - 0
+     - +3.0 (sign-off, FF); +6.6 (SS)
+     - 0
+     - 0 router markers; DRC 0
+     - 9,930.9 (top's own cells, sign-off)

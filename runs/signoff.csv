@@ -13,15 +13,15 @@ gemm_tile,timed_endpoints,14276
 gemm_tile,wire_length_um,131852
 gemm_top,bench_check_cycles,53
 gemm_top,bench_macs_per_cycle,256
-gemm_top,cell_area_um2,9932.79
+gemm_top,cell_area_um2,9930.95
 gemm_top,core_area_um2,192600
 gemm_top,die_area_um2,196415
 gemm_top,excepted_endpoints,0
 gemm_top,exceptions,2
-gemm_top,hold_slack_ns,0.003307
+gemm_top,hold_slack_ns,0.002978
 gemm_top,period_ns,1.176
-gemm_top,power_mw,101.889
-gemm_top,setup_slack_ns,0.007967
+gemm_top,power_mw,163.53
+gemm_top,setup_slack_ns,0.011914
 gemm_top,synth_cells,50956
 gemm_top,timed_endpoints,48570
-gemm_top,wire_length_um,748141
+gemm_top,wire_length_um,748475
