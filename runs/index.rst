@@ -238,3 +238,13 @@ Overflow and DRC apply to routed runs only.
      - 0
      - 0 router markers; DRC 0
      - 9,930.9 (top's own cells, sign-off)
+   * - rebuild-02
+     - 1124439
+     - both
+     - make on a clean clone with an empty build folder, over sittings: the tile and the top to detailed placement repeat byte for byte; the top's tree, global route and hold mend repeat in placement, connections and route guides, with objects kept in another order; detailed route and sign-off not yet reached
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
