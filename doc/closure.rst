@@ -9,12 +9,13 @@ whose 256 bits arrive with 35% of a period left and must reach all 16
 tiles. Every tile figure here is from ``tile-route-02``, except the power
 and IR drop, which come from ``tile-power-01``, a sign-off run of the same
 layout on the tile's sustained workload. The top that
-sign-off passed is ``top-route-08``: ``top-route-04``'s routed database
-after the ECO and route mend of ``top-route-07`` and the flat mend. Its
-sign-off figures (slack, clocks, IR drop, power) are given where they are
-named; the tables of paths, tree arrivals and area by unit come from the
-project's own OpenSTA sessions on ``top-route-04`` and were not made again on the later
-databases, whose placement and most wires are ``top-route-04``'s.
+sign-off passed is ``top-route-09``, built by ``make`` in one build with
+the top's repairing stages on one thread, with each tile counted at its
+sustained-workload power. Its sign-off figures (slack, clocks, IR drop,
+power) are given where they are named; the tables of paths, tree arrivals
+and area by unit come from the project's own OpenSTA sessions on
+``top-route-04``, an earlier build of the same floorplan and RTL, and were
+not made again on ``top-route-09``.
 
 Tile
 ----
@@ -334,10 +335,11 @@ Top
 
 The tables below come from ``top-route-04`` (flow at commit
 ``d83280f``), whose whole sign-off run passes setup at every corner and
-misses hold and port skew, as ``runs/top-route-04.rst`` says; the ECO
-stages that followed set the tiles' lead and the port registers' leaves on
-its routed parasitics and repaired hold, and the text after each table
-gives what sign-off read on the signed-off ``top-route-08``.
+misses hold and port skew, as ``runs/top-route-04.rst`` says. The ECO
+stages added since set the tiles' lead and the port registers' leaves on
+the routed parasitics and repair hold, and the text after each table gives
+what sign-off read on the signed-off ``top-route-09``, a later build of the
+same floorplan and RTL with those stages.
 
 ``top-route-06`` is the top's ECO on that routed database: it set the
 tiles' lead and moved 32 late port registers onto new leaves on the
@@ -364,13 +366,23 @@ under any more.
 stage, which swapped 65 top-level cells between threshold-voltage flavours,
 no wire moved, where flat timing with every tile's netlist and parasitics
 missed or nearly missed what the views met (``runs/top-route-08.rst``).
-Its whole sign-off run gives SIGNOFF PASS: setup +8.0 ps at SS, +118.0 ps
-at TT and +176.2 ps at FF, hold +6.3 ps at SS, +3.8 ps at TT and +3.3 ps
-at FF, in func and shift; port skew 50.0 ps at SS, 35.4 ps at TT and
-45.1 ps at FF against 58.8 ps; the registers' mean arrival 631.8 ps at SS,
-492.5 ps at TT and 414.4 ps at FF, spread over 109.1 ps at SS; clock-pin
-slew 56.5 ps at TT. Flat timing passes in both modes at SS and FF (setup
-+4.8 ps at SS, hold +0.6 ps at FF, +6.9 ps inside the tiles).
+Its whole sign-off run gave SIGNOFF PASS, with each tile at 5.50 mW.
+
+``top-route-09`` is the top built again by ``make`` from an empty build
+folder, with the flow that runs the tree, global route, hold mend and the
+ECO's repair on one thread, through the same stages: placement, tree,
+global and detailed route, the ECO, the route mend and a flat mend of 14
+threshold-voltage swaps (``runs/top-route-09.rst``). Its whole sign-off
+run, with each tile at the 9.35 mW of its sustained workload, gives
+SIGNOFF PASS: setup +11.9 ps at SS, +117.5 ps at TT and +176.0 ps at FF,
+hold +6.6 ps at SS, +4.6 ps at TT and +3.0 ps at FF, in func and shift;
+port skew 50.6 ps at SS, 35.5 ps at TT and 46.4 ps at FF against
+58.8 ps; the registers' mean arrival 630.1 ps at SS, 491.0 ps at TT and
+413.0 ps at FF, spread over 110.8 ps at SS; clock-pin slew 56.9 ps at TT.
+Flat timing, with every register clocked and no endpoint unconstrained,
+passes in both modes at SS and FF: setup +4.9 ps at SS, hold +6.6 ps at
+SS and +1.5 ps at FF, inside the tiles +22.6 ps at SS and +6.9 ps at FF,
+the same in shift as in func.
 
 Operand fan-out
 ~~~~~~~~~~~~~~~
@@ -454,17 +466,16 @@ The 520 port registers lie within 56.1 ps of the mean at SS, 56.5 ps at
 TT and 62.8 ps at FF, where five edge registers behind ``scan_in`` pass
 the 58.8 ps that sign-off allows. The worst clock-pin slew is 55.9 ps at
 TT, on a drain collector register, against 60 ps. On the signed-off
-``top-route-08``, after the ECO's clock step moved 73 port registers onto
-new leaves, sign-off reads port skew of 50.0 ps at SS, 35.4 ps at TT and
-45.1 ps at FF, the registers' arrivals spread over 109.1 ps at SS (aimed
-at under 60 ps), and clock-pin slew of 56.5 ps at TT. The routed top holds
-6,975 hold buffers, 509.4 um2; the ECO of ``top-route-07`` added 521
-more and took 12 buffers out, so the signed-off top holds about 7,480,
-above the few thousand that the clock plan aimed at. The stages' reports
-on ``top-route-04`` count 5,206 inserted
-at the tree stage and 727 at global routing, and where the other 1,042
-came from was not traced. Of their strings, 2,032
-end in other logic, 2,025 at a flop's D pin, 1,496 at a scan input and
+``top-route-09``, after the ECO's clock step moved 72 port registers onto
+14 new leaves, sign-off reads port skew of 50.6 ps at SS, 35.5 ps at TT
+and 46.4 ps at FF, the registers' arrivals spread over 110.8 ps at SS
+(aimed at under 60 ps), and clock-pin slew of 56.9 ps at TT. Its final
+database holds 5,658 hold buffers, above the few thousand that the clock
+plan aimed at; its stages' logs report 6,875 inserted (5,206 at the tree
+stage, 727 at global routing and 942 in the ECO) and 375 buffers removed
+by repair, and where the rest went was not traced. On ``top-route-04``,
+whose routed top held 6,975 hold buffers (509.4 um2), 2,032 of their
+strings end in other logic, 2,025 at a flop's D pin, 1,496 at a scan input and
 1,108 at an input port's buffer.
 
 Static IR drop
@@ -473,56 +484,52 @@ Static IR drop
 Sign-off solves each rail of the top with the TT power of each of its own
 instances on the top bench's workload, and of each tile at the power of
 the tile's own sign-off run, fed at the 165 bump points that
-``signoff/gemm_top.toml`` lists. On ``top-route-08`` each tile counts at
-the 5.50 mW of ``tile-route-02``, which the tile bench's run of three
-short cases gave (41 beats in 763 cycles). There the worst drop is
-6.80 mV on VDD (0.97%) and 5.92 mV on VSS (0.85%), against the top's 2.2%
-(``top-route-04``: 6.79 mV and 5.90 mV). Both lie at (255.5, 65.6) um, at
-a long-wire clock buffer in the vertical channel between tile columns 1
-and 2. The top's drop with each tile at the 9.35 mW of ``tile-power-01``
-is not measured yet. It has a bound, though. The grid is resistive, so each
-node's drop is a sum of every current's share, none negative, and the
-tiles' currents grow 1.70 times while the top's own stay as they are. No
-node's drop can then grow more than 1.70 times, so on this grid and
-placement the top stays under 1.65% on VDD and 1.45% on VSS, and with the
-tile's 0.19% each rail stays under 1.9% of its 3%.
+``signoff/gemm_top.toml`` lists. On ``top-route-09`` each tile counts at
+the 9.35 mW of ``tile-power-01``, the tile bench's sustained workload. The
+worst drop is 11.34 mV on VDD (1.62%) and 9.85 mV on VSS (1.41%), against
+the top's 2.2%, both over ``u_tile_2_1`` at (210.4, 169.4) um,. With the tile's own 0.19% each rail
+stays under 1.9% of its 3%.
 
-.. figure:: ../runs/top-route-08-ir-VDD.png
+On ``top-route-08``, with each tile at 5.50 mW from three short tile
+cases, the worst drop was 6.80 mV on VDD (0.97%) and 5.92 mV on VSS
+(0.85%), at a long-wire clock buffer in the vertical channel between tile
+columns 1 and 2. The tiles' currents grew 1.70 times between the two runs
+and the drop 1.67 times on VDD, within the bound that a resistive grid
+gives (no node's drop grows more than the largest ratio of the currents).
+
+.. figure:: ../runs/top-route-09-ir-VDD.png
    :width: 45%
 
-   Static IR drop on VDD, ``top-route-08``
+   Static IR drop on VDD, ``top-route-09``
 
-.. figure:: ../runs/top-route-08-ir-VSS.png
+.. figure:: ../runs/top-route-09-ir-VSS.png
    :width: 45%
 
-   Static IR drop on VSS, ``top-route-08``
+   Static IR drop on VSS, ``top-route-09``
 
 Power and area
 ~~~~~~~~~~~~~~
 
 Sign-off reads the power of the top's own cells at TT on the top bench's
 workload (1,642.9 ns at 850 MHz) with the extracted parasitics, and counts
-each tile at the power of the tile's own sign-off run. On ``top-route-08``
-the top uses 101.89 mW (``top-route-04``: 101.76 mW). Its tiles count at
-the 5.50 mW of ``tile-route-02`` on the tile's short cases, 87.92 mW in
-all, and the top's own cells take 13.97 mW:
+each tile at the power of the tile's own sign-off run, on the tile bench's
+sustained workload. On ``top-route-09`` the top uses 163.53 mW. Its tiles
+count at the 9.35 mW of ``tile-power-01``, 149.56 mW in all, and the top's
+own cells take 13.97 mW:
 
-===============================  ======  =====
-Group                            mW      Share
-===============================  ======  =====
-16 tiles                         87.922  86.3%
-clock network, top               3.990   3.9%
-sequential, top                  3.644   3.6%
-combinational, top               6.333   6.2%
-===============================  ======  =====
+===============================  =======  =====
+Group                            mW       Share
+===============================  =======  =====
+16 tiles                         149.562  91.5%
+clock network, top               3.990    2.4%
+sequential, top                  3.644    2.2%
+combinational, top               6.333    3.9%
+===============================  =======  =====
 
 The top's own 13.97 mW splits into 8.23 mW internal, 5.52 mW switching and
-0.21 mW leakage, which is part of each group above.
-
-The top's power with each tile at the 9.35 mW of its sustained workload
-(``tile-power-01``) is not measured yet. As an estimate only, 16 tiles at
-9.348 mW and the top's own 13.97 mW add up to about 163.5 mW, of which
-149.6 mW (91.5%) is the tiles'.
+0.21 mW leakage, which is part of each group above. The workload's energy
+is 268.7 nJ. ``top-route-08`` gave 101.89 mW with each tile at 5.50 mW,
+its power on three short tile cases.
 
 The die is 464.832 x 422.550 um (196,414.8 um2, goal at most 200,500),
 1.1001 to 1, with channels of 11.874 to 11.922 um. The 16 tiles take
@@ -591,8 +598,10 @@ The shift mode was not timed again here, and its sign-off figures are in
 the run record of ``tile-route-02``.
 
 The top's sign-off figures (slack, clocks, IR drop, power) come from the
-whole sign-off run of ``top-route-08`` (commit ``76e16ed``), flat timing
-from ``make flat-timing`` on it, and the tables from ``top-route-04``
+whole sign-off run of ``top-route-09`` (commit ``0101d8c``, ``signoff run
+signoff/gemm_top.toml -j 6 --record``), flat timing from ``make
+flat-timing`` on it, those of ``top-route-08`` from its own whole run
+(commit ``76e16ed``), and the tables from ``top-route-04``
 (commit ``d83280f``): its whole sign-off run, ``make targets-top``, and the project's own OpenSTA sessions on
 ``build/flow/gemm_top/final.odb`` and ``final.spef``, one corner a
 session, in func, with the tile's Liberty view of that corner for each
