@@ -59,8 +59,9 @@ worst slack agreed within 0.2 ps.
 The kit's flop libraries give the clock gate's ``CLK`` to ``GCLK`` arcs a
 ``when`` condition. With ``scan_en`` held at 1, OpenSTA then leaves every
 register behind a clock gate without a clock (1,664 of the tile's 3,502
-registers on ``tile-route-02``). Sign-off reads the flop libraries with that
-condition removed, and a timing run of the shift mode must do the same.
+registers on ``tile-route-02``). Sign-off and the project's flat timing
+read the flop libraries with that condition removed, and a timing run of
+the shift mode must do the same.
 
 Floorplan and pins
 ------------------
@@ -289,22 +290,23 @@ status and Ordering and collisions. The recovery rules are in
 Power figures and known limitations
 -----------------------------------
 
-Sign-off measures power at TT and 850 MHz with extracted parasitics. A
-tile uses 9.35 mW on the tile bench's sustained workload, a beat in 64% of
-its cycles (``tile-power-01``). The top's own cells use 13.97 mW on the top
-bench's workload, and the whole block 101.89 mW (``top-route-08``), but that
-total counts each tile at 5.50 mW, its power on three short cases. The
-block's power with tiles at 9.35 mW is not measured yet, and
-*Blairmore-GEMM closure*, Power and area, gives an estimate of it.
+Sign-off measures power at TT and 850 MHz with extracted parasitics, with
+each tile on the tile bench's sustained workload, a beat in 64% of its
+cycles, where a tile uses 9.35 mW (``tile-power-01``), and the top's own
+cells on the top bench's workload, 13.97 mW. The whole block uses
+163.53 mW (``top-route-09``), 149.56 mW of it in the 16 tiles. The static
+IR drop at that power is 1.62% on VDD and 1.41% on VSS at the top, and
+0.19% in a tile, against 3% a rail.
 
 The block is not signed off yet. The tile passes its sign-off
-(``tile-power-01``), and ``top-route-08`` passed the top's, but ``make
-signoff`` from a clean checkout builds another top than the one whose views
-are committed (``top-route-08``'s), so those views stand for that GDS alone.
-Hold inside the block is small at FF on ``top-route-08``: sign-off's worst
-there is +3.3 ps, on paths between the block's own registers, and every
-input path meets hold at every corner. What stands open is listed in
-*Blairmore-GEMM release 1.0*, What is open.
+(``tile-power-01``), and ``top-route-09``, whose views are committed,
+passes the top's, but one ``make signoff`` from a clean checkout has not
+yet run to its end on the flow that built it. Hold inside the block is
+small at FF on ``top-route-09``: sign-off's worst there is +3.0 ps, and
+flat timing's +1.5 ps, on paths between the block's own registers, and
+every input path meets hold at every corner. What stands open is listed
+in *Blairmore-GEMM release 1.0*, Since the release, and in
+``signoff/pending``.
 
 The ``when`` condition of the kit's clock gates, described under Hand-off,
 affects every timing run of the shift mode. Scan capture at 850 MHz

@@ -3,14 +3,15 @@ Blairmore-GEMM release 1.0
 
 Release 1.0 is the design of commit ``24821b2``, with ``signoff run
 --release`` passing at each level on the databases that the signed-off
-build holds. It is not signed off as the requirements define it: one
+build then held. It is not signed off as the requirements define it: one
 ``make signoff`` from a clean checkout must give SIGNOFF PASS at every
-level with the project's scripts passing, and that run does not rebuild its
+level with the project's scripts passing, and that run did not rebuild its
 top (What is open, below). Its tile power and IR drop were also judged on a
 tile activity far below the sustained rate, and its flat timing in shift
 mode left the registers behind the clock gates untimed. The commits after
-it change these; the design after them is not signed off either until that
-run passes, and ``signoff/pending`` lists what stands open.
+it mend these (Since the release, below); the design after them is not
+signed off either until the clean run passes, and ``signoff/pending``
+lists what stands open.
 
 Contents
 --------
@@ -96,3 +97,39 @@ The release goes out unsigned, with these known misses:
   no stage's input.
 - The ECO gives no route guide to a new pin on a net whose pins changed;
   the route mend stage mends that after it.
+
+Since the release
+-----------------
+
+The commits after release 1.0 change no RTL. They take the tile's power
+activity from the tile bench's sustained workload, make flat timing read
+flop libraries whose clock gates pass the clock in shift mode and fail on a
+register without a clock or an unconstrained endpoint, and run the top's
+tree, global route, hold mend and the ECO's repair on one thread. On them:
+
+- The tile, rebuilt byte for byte, gives SIGNOFF PASS with 9.35 mW and an
+  IR drop of 0.19% a rail (``runs/tile-power-01.rst``).
+- ``top-route-09``, the top built by ``make`` from an empty build folder
+  with that flow, gives SIGNOFF PASS, 30 checks passed, with each tile at
+  9.35 mW: 163.53 mW, IR drop 1.62% on VDD and 1.41% on VSS against 2.2%,
+  setup +11.9 ps at SS, hold +3.0 ps at FF. Its views are committed (commit
+  ``0101d8c``). Flat timing passes in both modes at SS and FF with every
+  register clocked (hold +1.5 ps at FF), and ``make targets``,
+  ``make gatesim-flat``, both scan shifts, ``make reset-x``, ``make
+  power-sources``, ``make tile-check`` and ``make top-check`` pass
+  (``runs/top-route-09.rst``).
+- The design is not signed off: one ``make signoff`` from a clean checkout
+  has not yet run to its end on this flow. It takes about 10.5 hours to the
+  final databases and 2 more for the top's sign-off, so it spans sittings.
+  The clean build ``rebuild-02`` has repeated the tile byte for byte and
+  the top through its hold mend in placement, connections and route
+  guides, with some objects kept in another order in the databases
+  (``runs/rebuild-02.rst``); whether its routed top gives the committed
+  views is open.
+- Still open from the list above: the top's register arrivals spread over
+  110.8 ps at SS against the 60 ps aimed at, with 5,658 hold buffers; hold
+  at FF is small inside the top (+3.0 ps in sign-off, +1.5 ps in flat
+  timing); the ECO gives no route guide to a new pin, and the route mend
+  mends that after it.
+
+No release has been made since release 1.0.
