@@ -19,7 +19,7 @@ Sittings
 - 2026-12-29 14:49 UTC: the same target with ``make -j2``, which took up
   at the tile's detailed route from the stage stamps, and reached the
   top's hold mend at 17:02.
-- 2026-12-29 17:31 UTC: ``make build/flow/gemm_top/12_route.odb``, the
+- 2026-12-29 17:23 UTC: ``make build/flow/gemm_top/12_route.odb``, the
   top's detailed route at 12 threads.
 
 A clean build on this flow takes about 10.5 hours on 15 cores to its
@@ -27,7 +27,7 @@ final databases, from the stage times of ``top-route-09``: the tile (37
 minutes) beside the top's synthesis, then the top's placement (15
 minutes), tree (15), global route (58), detailed route (2 h 49 min), ECO
 (2 h 35 min), route mend (2 h 14 min), flat mend (28 minutes) and final
-stage; the top's sign-off run then takes about 2 hours at 6 jobs. That is
+stage; the top's sign-off run then takes about 2 h 20 min at 6 jobs. That is
 longer than one sitting, and a stopped stage starts again from its
 input, so the clean ``make signoff`` is spread over sittings.
 

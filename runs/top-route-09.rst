@@ -139,7 +139,7 @@ Sign-off
 ``make views`` on the final database changed the three top Liberty files
 of ``views/gemm_top`` (the LEF came out equal to ``top-route-08``'s), and
 commit ``0101d8c`` holds them. ``signoff run signoff/gemm_top.toml -j 6
---record`` on that commit (2026-12-29, 15:25 to 17:23 UTC, beside the
+--record`` on that commit (2026-12-29, 15:05 to 17:23 UTC, beside the
 clean build below): SIGNOFF PASS, 30 checks passed, 4 not applicable
 (frozen, antenna, faults, record), ``rebuilt`` among the passes. Each tile
 counts at the 9.35 mW of its sustained workload (``tile-power-01``).

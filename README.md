@@ -162,7 +162,7 @@ command that judges every level; only its SIGNOFF PASS signs a level off.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command that `.ci/run` calls: model self-checks, cases up to date, both benches, coverage and mutant runs through `signoff`, the four-state reset run, the tile through stitching with its constraint checks, the floorplan check, and `signoff --early` at both levels |
-| `make -k -j2 signoff` | both levels from synthesis to GDS and `signoff run` at each level, then the project's own checks below, `make gatesim-flat` among them (about 12.5 hours from an empty build folder, outside CI; `runs/rebuild-01.rst`, `runs/rebuild-02.rst`) |
+| `make -k -j2 signoff` | both levels from synthesis to GDS and `signoff run` at each level, then the project's own checks below, `make gatesim-flat` among them (about 13 hours from an empty build folder, outside CI; `runs/rebuild-01.rst`, `runs/rebuild-02.rst`) |
 | `make tile-gds`, `make top-gds` | one level to GDS, one database a stage under `build/flow/` (`tile-place`, `tile-cts`, `tile-route` and so on stop earlier; the top has a `top-hold-mend` stage between global and detailed routing) |
 | `make tile-eco`, `make top-eco` | setup, hold and slew repair on a routed level's extracted parasitics, and a reroute of the nets it touched (`13_eco.odb`); at the top it first sets the tiles' clock lead and the late port registers' leaves on those parasitics. The top's final stage always reads it; the tile's reads it with `TILE_FINAL_FROM=13_eco` |
 | `make top-route-mend`, `make top-flat-mend` | after the top's ECO: the nets of the ECO route's violations made anew and routed again (`14_route_mend.odb`); then threshold-voltage swaps of top-level cells, which move no wire, where flat timing with every tile's netlist and SPEF misses what the views meet (`15_flat_mend.odb`, which the top's final stage reads) |
