@@ -197,7 +197,9 @@ in ``design.json`` (``test=NAME``), and model checks as ``make model``.
      - serious
      - A 0.5 um halo, inside the rows' cut, keeps those straps.
      - ``top-route-03`` ir (0.96% VDD, 0.97% VSS), with drop maps of both
-       rails; ``top-route-08`` (0.97% VDD, 0.85% VSS, maps in its record)
+       rails; ``top-route-08`` (0.97% VDD, 0.85% VSS, maps in its record);
+       ``top-route-09`` with each tile on its sustained workload (1.62%
+       VDD, 1.41% VSS, maps in its record)
    * - 21
      - Eleven slew misses at SS (533 ps at an output buffer) and 70.7 ps of
        clock-pin slew at TT on six operand-port registers.
