@@ -300,8 +300,9 @@ IR drop at that power is 1.62% on VDD and 1.41% on VSS at the top, and
 
 The block is not signed off yet. The tile passes its sign-off
 (``tile-power-01``), and ``top-route-09``, whose views are committed,
-passes the top's, but one ``make signoff`` from a clean checkout has not
-yet run to its end on the flow that built it. Hold inside the block is
+passes the top's, but ``make signoff`` from a clean checkout does not yet
+rebuild that top: the clean build gives the same cells, places and
+connections up to global routing and another detailed route. Hold inside the block is
 small at FF on ``top-route-09``: sign-off's worst there is +3.0 ps, and
 flat timing's +1.5 ps, on paths between the block's own registers, and
 every input path meets hold at every corner. What stands open is listed

@@ -118,14 +118,16 @@ tree, global route, hold mend and the ECO's repair on one thread. On them:
   ``make gatesim-flat``, both scan shifts, ``make reset-x``, ``make
   power-sources``, ``make tile-check`` and ``make top-check`` pass
   (``runs/top-route-09.rst``).
-- The design is not signed off: one ``make signoff`` from a clean checkout
-  has not yet run to its end on this flow. It takes about 10.5 hours to the
-  final databases and 2 more for the top's sign-off, so it spans sittings.
-  The clean build ``rebuild-02`` has repeated the tile byte for byte and
-  the top through its hold mend in placement, connections and route
-  guides, with some objects kept in another order in the databases
-  (``runs/rebuild-02.rst``); whether its routed top gives the committed
-  views is open.
+- The design is not signed off: ``make signoff`` from a clean checkout
+  does not rebuild the committed top. The clean build ``rebuild-02``
+  repeated the tile byte for byte and the top through its hold mend in
+  placement, connections and route guides, but with nets in other places
+  of the database's net table, and its detailed route diverged from its
+  track assignment on (``runs/rebuild-02.rst``). The top's tree stage on
+  one thread writes one of several such orders from run to run
+  (``runs/top-cts-repeat-02.rst``); a remedy is not made yet. A clean build
+  takes about 10.5 hours to the final databases and 2 more for the top's
+  sign-off, so it spans sittings.
 - Still open from the list above: the top's register arrivals spread over
   110.8 ps at SS against the 60 ps aimed at, with 5,658 hold buffers; hold
   at FF is small inside the top (+3.0 ps in sign-off, +1.5 ps in flat

@@ -241,7 +241,17 @@ Overflow and DRC apply to routed runs only.
    * - rebuild-02
      - 1124439
      - both
-     - make on a clean clone with an empty build folder, over sittings: the tile and the top to detailed placement repeat byte for byte; the top's tree, global route and hold mend repeat in placement, connections and route guides, with objects kept in another order; detailed route and sign-off not yet reached
+     - make on a clean clone with an empty build folder, over sittings: the tile and the top to detailed placement repeat byte for byte; the top's tree, global route and hold mend repeat in placement, connections and route guides, with nets kept in other places of the net table; the detailed route diverged from its track assignment on, and was stopped
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - top-cts-repeat-02
+     - f887bce
+     - gemm_top
+     - the top's tree stage on one thread, nine runs on one placed database in two build folders: three different databases with the same DEF and log, nets in other places of the net table; the stage does not repeat in object order
      - --
      - --
      - --

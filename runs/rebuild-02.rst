@@ -20,7 +20,7 @@ Sittings
   at the tile's detailed route from the stage stamps, and reached the
   top's hold mend at 17:02.
 - 2026-12-29 17:23 UTC: ``make build/flow/gemm_top/12_route.odb``, the
-  top's detailed route at 12 threads.
+  top's detailed route at 12 threads, stopped at 18:40 (below).
 
 A clean build on this flow takes about 10.5 hours on 15 cores to its
 final databases, from the stage times of ``top-route-09``: the tile (37
@@ -54,10 +54,14 @@ top ``11_global_route.odb``,              the bytes differ; the DEF is the same,
 
 So the placement, the connections, the repairs and the route guides
 repeat, and the databases differ in the order in which they keep some
-objects. What orders them differently was not found: the two builds differ
-in their folder, in the runs beside them and in nothing committed. Two
-tree stages in the folder of record wrote the same bytes
-(``runs/top-cts-repeat-01.rst``). Whether the detailed route, which reads
-the guides, then gives the same routed top, and whether the clean
-``make signoff`` ends with SIGNOFF PASS against the committed views, is
-open.
+objects: nets that repair made stand at other places in the net table
+(``runs/top-cts-repeat-02.rst``). The tree stage writes one of several such
+orders from run to run; the two builds differ in nothing committed.
+
+The top's detailed route (12 threads, from 17:23 UTC) read the guides in
+their other order and diverged at once: its track assignment laid 30,035
+vertical and 61,247 horizontal wires against ``top-route-09``'s 29,868 and
+61,254, and its first pass ended at 22,983 violations against 23,018. The
+routed top would differ from ``top-route-09``, so the route was stopped
+at 18:40, and ``rebuild-02`` ends here: a clean ``make signoff`` on this
+flow does not rebuild the committed top.

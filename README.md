@@ -47,17 +47,18 @@ checks pass, and that run has not reached its end yet:
   `0101d8c`). Flat timing passes in both modes at SS and FF with every
   register clocked and every endpoint constrained, and the project's
   checks pass on it.
-- A clean build takes about 10.5 hours on 15 cores to its final
-  databases (the top's detailed route, ECO and route mend take about 7 of
-  them) and about 2 more for the top's sign-off run, longer than one
-  sitting, so a clean `make signoff`
-  resumes from the stage stamps of the sitting before. `rebuild-02`, a
-  clean clone of commit `1124439` in another folder, has rebuilt the tile
-  byte for byte and the top through global routing and the hold mend with
-  the same placement, connections and route guides as `top-route-09`,
-  though not byte for byte, since the database keeps some objects in
-  another order (`runs/rebuild-02.rst`). Whether its routed top gives the
-  committed views is open, and `signoff/pending` lists the miss.
+- A clean build does not yet rebuild the committed top. `rebuild-02`, a
+  clean clone of commit `1124439`, rebuilt the tile byte for byte and the
+  top through global routing and the hold mend with the same placement,
+  connections and route guides as `top-route-09`, but with nets in other
+  places of the database's net table; its detailed route diverged from its
+  track assignment on (`runs/rebuild-02.rst`). The top's tree stage on one
+  thread writes one of several such orders from run to run
+  (`runs/top-cts-repeat-02.rst`), and a remedy is not made yet.
+  `signoff/pending` lists the miss. A clean build takes about 10.5 hours on
+  15 cores to its final databases and about 2 more for the top's sign-off
+  run, so a clean `make signoff` spans sittings and resumes from the stage
+  stamps.
 
 Release 1.0 is commit `24821b2`, whose `signoff run --release` passed at
 both levels on the `tile-route-02` and `top-route-08` databases; it is not
@@ -125,11 +126,14 @@ Timing is sign-off's unless the run says otherwise. Bench figures are from
   route took 2 h 21 min at 12 threads and the mend 2 h 14 min, since their
   first iterations walk the whole die and every scan input's net is routed
   again to avoid DRT-1231.
-- One `make signoff` from a clean checkout has not run to its end on the
-  flow that built `top-route-09` (see Status). The earlier clean build,
-  `rebuild-01`, gave another top, whose tree stage at 8 threads put repair
-  cells into other instance slots (`runs/top-cts-repeat-01.rst`), and
-  SIGNOFF FAIL on `rebuilt` alone against `top-route-08`'s views.
+- `make signoff` from a clean checkout does not rebuild the committed top
+  (see Status). Two remedies have been tried: each stage pinned to the
+  thread count of the build of record (`rebuild-01`, whose tree stage at 8
+  threads put repair cells into other instance slots, and which gave
+  SIGNOFF FAIL on `rebuilt` alone against `top-route-08`'s views), and the
+  top's repairing stages on one thread (`rebuild-02`, whose tree stage still
+  put nets into other places of the net table). The next must give each
+  repairing stage's database an order that follows its content.
 - `make top-check` failed on every top floorplan since the tiles were put
   on the M5 tracks (commit `6a327c0`), on its own rule that all channels be
   equal, and had not been run on a top until `rebuild-01`; the rule
