@@ -31,7 +31,7 @@ operand fan-out, clock trees, IR drop, power and area), and
 
 The design is not signed off. It is signed off when one `make signoff` from
 a clean checkout gives SIGNOFF PASS at both levels and the project's own
-checks pass, and that run has not reached its end yet:
+checks pass, and no such run has passed yet:
 
 - The tile passes. `make` rebuilds it byte for byte, and `signoff run
   signoff/gemm_tile.toml` gives SIGNOFF PASS, 29 checks passed, with its
