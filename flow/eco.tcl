@@ -8,6 +8,7 @@ set_routing_layers -signal $routing(signal) -clock $routing(clock)
 set block [ord::get_db_block]
 set out [file rootname $::env(FLOW_OUT)]
 set scripts [file dirname [info script]]
+source [file join $scripts canonical.tcl]
 
 # The repairs run in this session, which make starts on one thread so that
 # they repeat. Extraction and the detailed route run in sessions of their
@@ -249,6 +250,10 @@ set log ${out}_route.log
 set attempt 1
 while 1 {
     write_db $placed
+    # The repairs above put new cells and nets in table places that change
+    # from run to run, so the route reads the database rebuilt in an order
+    # that follows its content (flow/canonical.tcl).
+    canonical_order $placed
     set ::env(FLOW_IN) $placed
     if {![catch {exec openroad -exit -no_init -threads $::route_threads \
             [file join $scripts eco_route.tcl] > $log 2>@1}]} break

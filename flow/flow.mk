@@ -75,7 +75,18 @@ $(5): $(4) $(FLOW_BUILD)/$(1)/stamps/$(2) $(VARS_$(1))
 	FLOW_ROUTE_THREADS=$(call stage_threads,$(1),$(2)_route) \
 	$(OPENROAD) -exit -no_init -threads $(call stage_threads,$(1),$(2)) flow/$(3) \
 	> $(5:.odb=.log) 2>&1 || { tail -20 $(5:.odb=.log); exit 1; }
+	$(if $(filter $(2),$(CANONICAL_STAGES_$(1))),cd $(FLOW_ROOT) && \
+	FLOW_HOME=$(FLOW_HOME) FLOW_VARS=$(VARS_$(1)) FLOW_SETTINGS=$(SETTINGS_$(1)) \
+	FLOW_SDC=$(FLOW_SDC_$(1)) FLOW_IN=$(4) FLOW_OUT=$(5) DESIGN_NAME=$(1) CANONICAL_DB=$(5) \
+	$(OPENROAD) -exit -no_init -threads 1 flow/canonical.tcl \
+	> $(5:.odb=_canonical.log) 2>&1 || { tail -20 $(5:.odb=_canonical.log); exit 1; })
 endef
+
+# Stages whose database is rebuilt from its DEF, in an order that follows
+# its content (flow/canonical.tcl), so that the detailed route reads the
+# same database from run to run. The top's ECO does the same before each of
+# its routes.
+CANONICAL_STAGES_gemm_top = cts global_route hold_mend
 
 # Levels
 TILE = $(FLOW_BUILD)/gemm_tile
@@ -138,7 +149,7 @@ $(eval $(call flow_stage,gemm_tile,detail_place,detail_place.tcl,$(TILE)/8_repai
 $(eval $(call flow_stage,gemm_tile,cts,cts.tcl,$(TILE)/9_place.odb,$(TILE)/10_cts.odb,routing|route|repair|cts,flow/clock_tree.tcl flow/scan_restitch.tcl))
 $(eval $(call flow_stage,gemm_tile,global_route,global_route.tcl,$(TILE)/10_cts.odb,$(TILE)/11_global_route.odb,routing|route|repair|cts))
 $(eval $(call flow_stage,gemm_tile,detail_route,detail_route.tcl,$(TILE)/11_global_route.odb,$(TILE)/12_route.odb,routing|route))
-$(eval $(call flow_stage,gemm_tile,eco,eco.tcl,$(TILE)/12_route.odb,$(TILE)/13_eco.odb,routing|route|repair|eco,flow/extract.tcl flow/eco_route.tcl flow/unrouted.tcl))
+$(eval $(call flow_stage,gemm_tile,eco,eco.tcl,$(TILE)/12_route.odb,$(TILE)/13_eco.odb,routing|route|repair|eco,flow/extract.tcl flow/eco_route.tcl flow/unrouted.tcl flow/canonical.tcl))
 # The tile's final stage reads its detailed route unless TILE_FINAL_FROM
 # names the ECO (TILE_FINAL_FROM=13_eco), so make tile-eco runs on demand.
 TILE_FINAL_FROM ?= 12_route
@@ -154,11 +165,11 @@ $(eval $(call flow_stage,gemm_top,global_place,global_place.tcl,$(TOP)/5_pdn.odb
 $(eval $(call flow_stage,gemm_top,stitch,scan_stitch.tcl,$(TOP)/6_global_place.odb,$(TOP)/7_stitch.odb,scan))
 $(eval $(call flow_stage,gemm_top,repair,repair.tcl,$(TOP)/7_stitch.odb,$(TOP)/8_repair.odb,routing|repair))
 $(eval $(call flow_stage,gemm_top,detail_place,detail_place.tcl,$(TOP)/8_repair.odb,$(TOP)/9_place.odb,))
-$(eval $(call flow_stage,gemm_top,cts,cts.tcl,$(TOP)/9_place.odb,$(TOP)/10_cts.odb,routing|route|repair|cts,flow/clock_tree.tcl flow/scan_restitch.tcl))
-$(eval $(call flow_stage,gemm_top,global_route,global_route.tcl,$(TOP)/10_cts.odb,$(TOP)/11_global_route.odb,routing|route|repair|cts))
-$(eval $(call flow_stage,gemm_top,hold_mend,hold_mend.tcl,$(TOP)/11_global_route.odb,$(TOP)/11_hold_mend.odb,routing|route|cts|hold_mend))
+$(eval $(call flow_stage,gemm_top,cts,cts.tcl,$(TOP)/9_place.odb,$(TOP)/10_cts.odb,routing|route|repair|cts,flow/clock_tree.tcl flow/scan_restitch.tcl flow/canonical.tcl))
+$(eval $(call flow_stage,gemm_top,global_route,global_route.tcl,$(TOP)/10_cts.odb,$(TOP)/11_global_route.odb,routing|route|repair|cts,flow/canonical.tcl))
+$(eval $(call flow_stage,gemm_top,hold_mend,hold_mend.tcl,$(TOP)/11_global_route.odb,$(TOP)/11_hold_mend.odb,routing|route|cts|hold_mend,flow/canonical.tcl))
 $(eval $(call flow_stage,gemm_top,detail_route,detail_route.tcl,$(TOP)/11_hold_mend.odb,$(TOP)/12_route.odb,routing|route))
-$(eval $(call flow_stage,gemm_top,eco,eco.tcl,$(TOP)/12_route.odb,$(TOP)/13_eco.odb,routing|route|repair|eco|cts,flow/extract.tcl flow/eco_route.tcl flow/eco_clock.tcl flow/clock_tree.tcl flow/unrouted.tcl))
+$(eval $(call flow_stage,gemm_top,eco,eco.tcl,$(TOP)/12_route.odb,$(TOP)/13_eco.odb,routing|route|repair|eco|cts,flow/extract.tcl flow/eco_route.tcl flow/eco_clock.tcl flow/clock_tree.tcl flow/unrouted.tcl flow/canonical.tcl))
 # The top's ECO is part of its build: it sets the tiles' lead and the late
 # port registers' leaves on the routed parasitics (flow/eco_clock.tcl), which
 # the tree stage can only estimate from placement. The route mend then routes
