@@ -64,7 +64,7 @@ mutants-top:
 # flow/flow.mk pins for each (STAGE_THREADS_*).
 # CI places the tile only, so the top's early run reads tile views from the
 # placed database.
-ci: model-test cases-check bench coverage mutants reset-x flow-ci floorplan-check
+ci: model-test cases-check bench coverage mutants reset-x flow-ci canonical-ci floorplan-check
 	$(MAKE) early TILE_VIEW_STAGE=place
 
 # Constraints and taps before routing

@@ -75,12 +75,16 @@ $(5): $(4) $(FLOW_BUILD)/$(1)/stamps/$(2) $(VARS_$(1))
 	FLOW_ROUTE_THREADS=$(call stage_threads,$(1),$(2)_route) \
 	$(OPENROAD) -exit -no_init -threads $(call stage_threads,$(1),$(2)) flow/$(3) \
 	> $(5:.odb=.log) 2>&1 || { tail -20 $(5:.odb=.log); exit 1; }
-	$(if $(filter $(2),$(CANONICAL_STAGES_$(1))),cd $(FLOW_ROOT) && \
-	FLOW_HOME=$(FLOW_HOME) FLOW_VARS=$(VARS_$(1)) FLOW_SETTINGS=$(SETTINGS_$(1)) \
-	FLOW_SDC=$(FLOW_SDC_$(1)) FLOW_IN=$(4) FLOW_OUT=$(5) DESIGN_NAME=$(1) CANONICAL_DB=$(5) \
-	$(OPENROAD) -exit -no_init -threads 1 flow/canonical.tcl \
+	$(if $(filter $(2),$(CANONICAL_STAGES_$(1))),$(call canonical_run,$(1),$(5)) \
 	> $(5:.odb=_canonical.log) 2>&1 || { tail -20 $(5:.odb=_canonical.log); exit 1; })
 endef
+
+# Rebuild a database in place in an order that follows its content
+# $(1) level, $(2) database
+canonical_run = cd $(FLOW_ROOT) && \
+	FLOW_HOME=$(FLOW_HOME) FLOW_VARS=$(VARS_$(1)) FLOW_SETTINGS=$(SETTINGS_$(1)) \
+	FLOW_SDC=$(FLOW_SDC_$(1)) FLOW_IN=$(2) FLOW_OUT=$(2) DESIGN_NAME=$(1) CANONICAL_DB=$(2) \
+	$(OPENROAD) -exit -no_init -threads 1 flow/canonical.tcl
 
 # Stages whose database is rebuilt from its DEF, in an order that follows
 # its content (flow/canonical.tcl), so that the detailed route reads the
@@ -470,7 +474,7 @@ views-top: gemm_top-views
 # same database, or FLOORPLAN_CHECK_DB.
 FLOORPLAN_CHECK_DB ?= $(TILE)/7_stitch.odb
 
-.PHONY: flow-ci floorplan-check tile-check top-check power-sources
+.PHONY: flow-ci floorplan-check tile-check top-check power-sources canonical-ci
 flow-ci: $(TILE)/7_stitch.odb $(VARS_gemm_tile)
 	cd $(FLOW_ROOT) && \
 	FLOW_HOME=$(FLOW_HOME) FLOW_VARS=$(VARS_gemm_tile) FLOW_SETTINGS=$(SETTINGS_gemm_tile) \
@@ -479,6 +483,27 @@ flow-ci: $(TILE)/7_stitch.odb $(VARS_gemm_tile)
 	$(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/ci_check.tcl \
 	> $(TILE)/ci_check.log 2>&1 || { grep -A3 FAIL $(TILE)/ci_check.log | head -60; tail -5 $(TILE)/ci_check.log; exit 1; }
 	@tail -1 $(TILE)/ci_check.log
+
+# The canonical order step on copies of the tile's stitched database: a
+# database rebuilt twice gives the same bytes, and one with an untouchable
+# net, which neither its DEF nor its sidecar carries, fails the step.
+CANONICAL_CI = $(TILE)/ci_canonical
+.PHONY: canonical-ci
+canonical-ci: $(TILE)/7_stitch.odb $(VARS_gemm_tile)
+	rm -rf $(CANONICAL_CI) && mkdir -p $(CANONICAL_CI)
+	cp $< $(CANONICAL_CI)/once.odb
+	$(call canonical_run,gemm_tile,$(CANONICAL_CI)/once.odb) > $(CANONICAL_CI)/once.log 2>&1 \
+		|| { tail -5 $(CANONICAL_CI)/once.log; exit 1; }
+	cp $(CANONICAL_CI)/once.odb $(CANONICAL_CI)/twice.odb
+	$(call canonical_run,gemm_tile,$(CANONICAL_CI)/twice.odb) > $(CANONICAL_CI)/twice.log 2>&1 \
+		|| { tail -5 $(CANONICAL_CI)/twice.log; exit 1; }
+	cmp $(CANONICAL_CI)/once.odb $(CANONICAL_CI)/twice.odb
+	CANONICAL_BAD_IN=$< CANONICAL_BAD_OUT=$(CANONICAL_CI)/bad.odb \
+		$(OPENROAD) -exit -no_init -threads 1 flow/canonical_bad.tcl > $(CANONICAL_CI)/bad_make.log 2>&1
+	if $(call canonical_run,gemm_tile,$(CANONICAL_CI)/bad.odb) > $(CANONICAL_CI)/bad.log 2>&1; then \
+		echo "canonical-ci: the database with an untouchable net passed"; exit 1; fi
+	grep -q 'FLW-0120.*side differs' $(CANONICAL_CI)/bad.canonical.load.log
+	@echo "canonical-ci: rebuilt twice the same, the bad database failed"
 
 floorplan_check = CHECK_DB=$(1) CHECK_SETTINGS=$(2) \
 	$(OPENROAD) -exit -no_init -threads 1 scripts/check_floorplan.tcl
