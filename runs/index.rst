@@ -258,3 +258,13 @@ Overflow and DRC apply to routed runs only.
      - --
      - --
      - --
+   * - canonical-order-01
+     - ee9dd16
+     - gemm_top
+     - the three tree databases of top-cts-repeat-02 and the two hold-mend databases of top-route-09 and rebuild-02, rebuilt from their DEF and sidecar: one database each; make's next tree stage wrote the same; a database with an untouchable net fails the step's check
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
