@@ -13,8 +13,10 @@ FLOW_THREADS ?= 4
 # thread, because at 8 the tree stage did not repeat: two runs from one
 # placed database, side by side, put eight of its 5,206 repair cells in each
 # other's instance slots, and the detailed route differs from there
-# (runs/top-cts-repeat-01.rst). Two runs at one thread wrote the same
-# database.
+# (runs/top-cts-repeat-01.rst). On one thread the tree stage still puts
+# nets in other places of the net table from run to run
+# (runs/top-cts-repeat-02.rst), so those stages' databases are also rebuilt
+# in an order that follows their content (CANONICAL_STAGES_gemm_top below).
 STAGE_THREADS_gemm_tile                ?= 8
 STAGE_THREADS_gemm_top                 ?= 8
 STAGE_THREADS_gemm_top_cts             ?= 1
