@@ -247,6 +247,12 @@ if {[info exists eco(scan_input_first)] && $eco(scan_input_first)} {
 }
 set placed ${out}_placed.odb
 set log ${out}_route.log
+# The input route's violation markers no longer hold after the edits, and
+# a database rebuilt in content order cannot carry them: they go, and the
+# route writes its own.
+foreach category [$block getMarkerCategories] {
+    odb::dbMarkerCategory_destroy $category
+}
 set attempt 1
 while 1 {
     write_db $placed

@@ -46,6 +46,14 @@ database's side differs``, on the line ``count dont_touch_nets 1`` against
 ``0``. ``make canonical-ci`` repeats this on the tile's stitched database
 in CI, and also rebuilds that database twice and compares the bytes.
 
+``top-route-09``'s routed database (``12_route.odb``, 332,617 instances
+with fill) failed the step too, on ``count marker_categories 1`` against
+``0``: the detailed route's violation markers, which the step does not
+carry. The ECO's database before its route holds them from its input, so
+the ECO now removes them first (commit after ``0dc3b8f``; the route writes
+its own). With them removed, the routed database passed the step in 78
+seconds at 1.7 GB, its DEF with every wire the same.
+
 Two earlier bad inputs passed, and why:
 
 - One route guide cut from the sidecar between its writing and the
