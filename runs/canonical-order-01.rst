@@ -50,7 +50,7 @@ in CI, and also rebuilds that database twice and compares the bytes.
 with fill) failed the step too, on ``count marker_categories 1`` against
 ``0``: the detailed route's violation markers, which the step does not
 carry. The ECO's database before its route holds them from its input, so
-the ECO now removes them first (commit after ``0dc3b8f``; the route writes
+the ECO now removes them first (commit ``83fa98b``; the route writes
 its own). With them removed, the routed database passed the step in 78
 seconds at 1.7 GB, its DEF with every wire the same.
 
