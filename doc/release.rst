@@ -125,9 +125,13 @@ tree, global route, hold mend and the ECO's repair on one thread. On them:
   of the database's net table, and its detailed route diverged from its
   track assignment on (``runs/rebuild-02.rst``). The top's tree stage on
   one thread writes one of several such orders from run to run
-  (``runs/top-cts-repeat-02.rst``); a remedy is not made yet. A clean build
-  takes about 10.5 hours to the final databases and 2 more for the top's
-  sign-off, so it spans sittings.
+  (``runs/top-cts-repeat-02.rst``). Since commit ``ee9dd16`` the top's
+  repairing stages rebuild their databases in an order that follows their
+  content (``runs/canonical-order-01.rst``); a new top on that flow,
+  ``top-route-10``, and a clean build of it, ``rebuild-03``, are not yet
+  finished (``runs/rebuild-03.rst``). A clean build takes about 10.5 hours
+  to the final databases and 2 more for the top's sign-off, so it spans
+  sittings.
 - Still open from the list above: the top's register arrivals spread over
   110.8 ps at SS against the 60 ps aimed at, with 5,658 hold buffers; hold
   at FF is small inside the top (+3.0 ps in sign-off, +1.5 ps in flat

@@ -47,18 +47,22 @@ checks pass, and no such run has passed yet:
   `0101d8c`). Flat timing passes in both modes at SS and FF with every
   register clocked and every endpoint constrained, and the project's
   checks pass on it.
-- A clean build does not yet rebuild the committed top. `rebuild-02`, a
-  clean clone of commit `1124439`, rebuilt the tile byte for byte and the
-  top through global routing and the hold mend with the same placement,
-  connections and route guides as `top-route-09`, but with nets in other
-  places of the database's net table; its detailed route diverged from its
-  track assignment on (`runs/rebuild-02.rst`). The top's tree stage on one
-  thread writes one of several such orders from run to run
-  (`runs/top-cts-repeat-02.rst`), and a remedy is not made yet.
-  `signoff/pending` lists the miss. A clean build takes about 10.5 hours on
-  15 cores to its final databases and about 2 more for the top's sign-off
-  run, so a clean `make signoff` spans sittings and resumes from the stage
-  stamps.
+- A clean build has not yet rebuilt the committed top. In `rebuild-02`, a
+  clean clone of commit `1124439`, the top's tree stage put nets into other
+  places of the database's net table, and the detailed route diverged on
+  that order (`runs/rebuild-02.rst`, `runs/top-cts-repeat-02.rst`). Since
+  commit `ee9dd16` the top's tree, global route and hold mend, and the ECO
+  before each of its routes, rebuild their database from its DEF in an
+  order that follows its content (`flow/canonical.tcl`); the tree
+  databases of three runs that differed so came out as one database
+  (`runs/canonical-order-01.rst`). A new top on that flow, `top-route-10`,
+  and a clean build of the same commit beside it, `rebuild-03`, are under
+  way and agree byte for byte as far as they have come
+  (`runs/rebuild-03.rst`). The committed views are still `top-route-09`'s,
+  which that flow does not rebuild, and `signoff/pending` lists the miss. A
+  clean build takes about 10.5 hours on 15 cores to its final databases and
+  about 2 more for the top's sign-off run, so a clean `make signoff` spans
+  sittings and resumes from the stage stamps.
 
 Release 1.0 is commit `24821b2`, whose `signoff run --release` passed at
 both levels on the `tile-route-02` and `top-route-08` databases; it is not
@@ -127,13 +131,16 @@ Timing is sign-off's unless the run says otherwise. Bench figures are from
   first iterations walk the whole die and every scan input's net is routed
   again to avoid DRT-1231.
 - `make signoff` from a clean checkout does not rebuild the committed top
-  (see Status). Two remedies have been tried: each stage pinned to the
-  thread count of the build of record (`rebuild-01`, whose tree stage at 8
-  threads put repair cells into other instance slots, and which gave
-  SIGNOFF FAIL on `rebuilt` alone against `top-route-08`'s views), and the
-  top's repairing stages on one thread (`rebuild-02`, whose tree stage still
-  put nets into other places of the net table). The next must give each
-  repairing stage's database an order that follows its content.
+  (see Status). Three remedies: each stage pinned to the thread count of
+  the build of record (`rebuild-01`, whose tree stage at 8 threads put
+  repair cells into other instance slots, and which gave SIGNOFF FAIL on
+  `rebuilt` alone against `top-route-08`'s views); the top's repairing
+  stages on one thread (`rebuild-02`, whose tree stage still put nets into
+  other places of the net table); and those stages' databases rebuilt in
+  content order (commit `ee9dd16`), whose top and clean build are not yet
+  finished. The step carries no pin access points and no violation
+  markers; each route but the route mend's finds the first again, and the
+  ECO removes the second before its route.
 - `make top-check` failed on every top floorplan since the tiles were put
   on the M5 tracks (commit `6a327c0`), on its own rule that all channels be
   equal, and had not been run on a top until `rebuild-01`; the rule
@@ -165,7 +172,7 @@ command that judges every level; only its SIGNOFF PASS signs a level off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that `.ci/run` calls: model self-checks, cases up to date, both benches, coverage and mutant runs through `signoff`, the four-state reset run, the tile through stitching with its constraint checks, the floorplan check, and `signoff --early` at both levels |
+| `make ci` | the test command that `.ci/run` calls: model self-checks, cases up to date, both benches, coverage and mutant runs through `signoff`, the four-state reset run, the tile through stitching with its constraint checks, the content-order step on the tile's stitched database (`make canonical-ci`), the floorplan check, and `signoff --early` at both levels |
 | `make -k -j2 signoff` | both levels from synthesis to GDS and `signoff run` at each level, then the project's own checks below, `make gatesim-flat` among them (about 13 hours from an empty build folder, outside CI; `runs/rebuild-01.rst`, `runs/rebuild-02.rst`) |
 | `make tile-gds`, `make top-gds` | one level to GDS, one database a stage under `build/flow/` (`tile-place`, `tile-cts`, `tile-route` and so on stop earlier; the top has a `top-hold-mend` stage between global and detailed routing) |
 | `make tile-eco`, `make top-eco` | setup, hold and slew repair on a routed level's extracted parasitics, and a reroute of the nets it touched (`13_eco.odb`); at the top it first sets the tiles' clock lead and the late port registers' leaves on those parasitics. The top's final stage always reads it; the tile's reads it with `TILE_FINAL_FROM=13_eco` |
@@ -186,6 +193,9 @@ depend on the thread count, so `flow/flow.mk` pins each OpenROAD stage
 (`STAGE_THREADS_*`): 8 for the tile's stages and the top's up to detailed
 placement; 1 for the top's tree, global route, hold mend and the ECO's
 repair session, whose repair cells took other instance slots from run to
-run at 8 (`runs/top-cts-repeat-01.rst`); 12 for the top's detailed route,
+run at 8 (`runs/top-cts-repeat-01.rst`), and whose databases are also
+rebuilt in an order that follows their content, since on one thread the
+tree stage still put nets in other places of the net table
+(`runs/canonical-order-01.rst`); 12 for the top's detailed route,
 the ECO's extraction and route, and the route mend; 4 for its flat mend.
 `FLOW_THREADS` serves synthesis, the views and the checks. `make ci` takes about an hour on 15 cores.
