@@ -14,7 +14,8 @@ Sittings
 --------
 
 - 2026-12-29 23:39 UTC: ``make -j2 build/flow/gemm_top/11_hold_mend.odb``
-  in the clone; the build of record's ``make top-route`` from 23:38.
+  in the clone, to 02:45; the build of record's ``make top-route`` from
+  23:38.
 
 Results so far
 --------------
@@ -28,8 +29,16 @@ top ``10_cts.odb``                             byte for byte the same
                                                (``844283c4...``), as were
                                                the three tree databases of
                                                ``canonical-order-01``
+top ``11_global_route.odb``,                   byte for byte the same
+``11_hold_mend.odb``                           (``159daecb...``)
 =============================================  ==========================
 
-The top's global route, hold mend and detailed route, the ECO, the route
-mend, the flat mend, the final stage and the sign-off run are still to
-come.
+The clone reached its hold mend at 02:45 UTC. Its detailed route waits
+for the build of record's (about 25 GB), since two at once do not fit in
+the machine's 48 GB. Before the clone's next sitting it takes the later
+commits, which change the ECO's script (before any ECO of either build
+has run), the documents and the records; no stage that has run reads a
+changed file.
+
+The top's detailed route, the ECO, the route mend, the flat mend, the
+final stage and the sign-off run are still to come.
