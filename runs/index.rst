@@ -268,3 +268,13 @@ Overflow and DRC apply to routed runs only.
      - --
      - --
      - --
+   * - rebuild-03 (under way)
+     - ee9dd16
+     - both
+     - clean clone beside the build of record top-route-10 (make top-route from top-route-09's placed database): tile, top placement, tree, global route and hold mend byte for byte the same; the build of record's detailed route 0 violations, the clone's not yet run
+     - +1.2 (global route)
+     - 0
+     - -15.9 (global route)
+     - 0
+     - 0 router markers
+     - 10,329.5 (top's own cells, global route)

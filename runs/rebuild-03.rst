@@ -33,6 +33,12 @@ top ``11_global_route.odb``,                   byte for byte the same
 ``11_hold_mend.odb``                           (``159daecb...``)
 =============================================  ==========================
 
+The build of record's detailed route (12 threads, 01:15 to 03:48 UTC)
+ended with 0 violations after passes of 22,980, 3,283, 2,173, 71, 5, 5 and
+0, with 746,282 um of wire and 707,697 vias, at a peak of 29.9 GB
+(``12_route.odb`` ``8d6765e8...``). ``top-route-09``'s had 23,018, 3,331,
+2,145, 31, 11, 3, 3 and 0 on its own net order.
+
 The clone reached its hold mend at 02:45 UTC. Its detailed route waits
 for the build of record's (about 25 GB), since two at once do not fit in
 the machine's 48 GB. Before the clone's next sitting it takes the later
