@@ -338,8 +338,8 @@ The tables below come from ``top-route-04`` (flow at commit
 misses hold and port skew, as ``runs/top-route-04.rst`` says. The ECO
 stages added since set the tiles' lead and the port registers' leaves on
 the routed parasitics and repair hold, and the text after each table gives
-what sign-off read on the signed-off ``top-route-09``, a later build of the
-same floorplan and RTL with those stages.
+what sign-off read on ``top-route-09``, a later build of the same
+floorplan and RTL with those stages, whose own sign-off run passed.
 
 ``top-route-06`` is the top's ECO on that routed database: it set the
 tiles' lead and moved 32 late port registers onto new leaves on the
@@ -465,9 +465,9 @@ registers' spread from 37 to 112 ps. That is the top's hold problem.
 The 520 port registers lie within 56.1 ps of the mean at SS, 56.5 ps at
 TT and 62.8 ps at FF, where five edge registers behind ``scan_in`` pass
 the 58.8 ps that sign-off allows. The worst clock-pin slew is 55.9 ps at
-TT, on a drain collector register, against 60 ps. On the signed-off
-``top-route-09``, after the ECO's clock step moved 72 port registers onto
-14 new leaves, sign-off reads port skew of 50.6 ps at SS, 35.5 ps at TT
+TT, on a drain collector register, against 60 ps. On ``top-route-09``,
+whose own sign-off run passed, after the ECO's clock step moved 72 port
+registers onto 14 new leaves, sign-off reads port skew of 50.6 ps at SS, 35.5 ps at TT
 and 46.4 ps at FF, the registers' arrivals spread over 110.8 ps at SS
 (aimed at under 60 ps), and clock-pin slew of 56.9 ps at TT. Its final
 database holds 5,658 hold buffers, above the few thousand that the clock

@@ -153,8 +153,8 @@ in ``design.json`` (``test=NAME``), and model checks as ``make model``.
        tree stage left 649.5 to 686.6 ps but the routed registers spread
        from 568 to 680 ps at SS and the tiles' tree came out 90 ps faster;
        the ECO of ``top-route-07`` set the tiles' lead and the late port
-       registers' leaves on the routed parasitics, and the signed-off
-       ``top-route-08`` has port skew 50.0 ps, a spread of 109.1 ps at SS
+       registers' leaves on the routed parasitics, and ``top-route-08``,
+       whose own sign-off run passed, has port skew 50.0 ps, a spread of 109.1 ps at SS
        and about 7,480 hold buffers (the spread and the buffer count miss
        the plan's aims: open)
    * - 17

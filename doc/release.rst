@@ -2,8 +2,8 @@ Blairmore-GEMM release 1.0
 ==========================
 
 Release 1.0 is the design of commit ``24821b2``, with ``signoff run
---release`` passing at each level on the databases that the signed-off
-build then held. It is not signed off as the requirements define it: one
+--release`` passing at each level on the final databases that the build
+of record then held. It is not signed off as the requirements define it: one
 ``make signoff`` from a clean checkout must give SIGNOFF PASS at every
 level with the project's scripts passing, and that run did not rebuild its
 top (What is open, below). Its tile power and IR drop were also judged on a
@@ -21,7 +21,7 @@ levels, the benches and the reference models, the constraints of each
 mode, the flow scripts, the sign-off configurations and the committed
 views (``views/gemm_tile`` and ``views/gemm_top``: LEF, and Liberty at SS,
 TT and FF). ``make handoff`` writes the rest of the hand-off from the
-signed-off databases into ``build/handoff/``: each level's GDS, final
+final databases into ``build/handoff/``: each level's GDS, final
 netlist, SPEF at each corner and SDC of each mode, with a manifest of
 checksums. *Blairmore-GEMM integration notes* describes those files and
 what the core's side must meet.
@@ -78,7 +78,8 @@ The release goes out unsigned, with these known misses:
 - Hold at FF is small inside the top: +3.3 ps in sign-off and +0.6 ps in
   flat timing, on paths between the block's own registers.
 - ``make signoff`` from a clean clone on an empty build folder
-  (``runs/rebuild-01.rst``) does not rebuild the signed-off top. The tile
+  (``runs/rebuild-01.rst``) does not rebuild ``top-route-08``, the top
+  whose own sign-off run passed. The tile
   repeats ``tile-route-02`` byte for byte and gives SIGNOFF PASS in the
   plain and in the release run. The top's tree stage puts 8 of its repair
   cells into other instance slots than in ``top-route-04``, with the same

@@ -1,18 +1,18 @@
 Rebuild from a clean checkout: make signoff on an empty build folder
 =====================================================================
 
-This run asks whether ``make`` rebuilds the signed-off databases from the
+This run asks whether ``make`` rebuilds the final databases of record from the
 committed files alone. A clean clone of commit ``9204a32``, whose build
 folder was a new empty folder, ran ``make -k -j2 signoff`` from
 2026-12-27 22:48 UTC: the design, constraints, flow scripts and settings
 of release 1.0 (commit ``24821b2``), with each OpenROAD stage pinned to the
-thread count at which the signed-off databases were built
+thread count at which the final databases of record were built
 (``STAGE_THREADS_*`` in ``flow/flow.mk``, added by ``9204a32``; before it,
 ``make signoff`` ran every stage on ``FLOW_THREADS``, 4 by default).
 Synthesis and the views ran on ``FLOW_THREADS`` at its default of 4.
 
 Each database, netlist and view of the run was compared with the one that
-the signed-off build holds (``tile-route-02``; ``top-route-04`` up to its
+the build of record holds (``tile-route-02``; ``top-route-04`` up to its
 detailed route): by MD5, and where the bytes differ, by the DEF that
 OpenROAD writes from each database, by its route guides
 (``write_guides``), by the stage's log with the run times left out, and
@@ -236,7 +236,7 @@ record's tolerance of ``top-route-08``'s; that one is ``rebuilt``, because
 the top's build does not repeat and the committed top views are those of
 ``top-route-08``. The release run from the clean clone therefore does not
 give the README's verdict for the top. For a clean clone to repeat the
-signed-off top, the top's build has to repeat first (the order of the
+top of record, the top's build has to repeat first (the order of the
 tree stage's repair cells above, and whatever later stages add in the
 same way), and the top then has to be built, signed off and its views
 committed from a build that does.
