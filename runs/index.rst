@@ -268,13 +268,23 @@ Overflow and DRC apply to routed runs only.
      - --
      - --
      - --
-   * - rebuild-03 (under way)
+   * - top-route-10
      - ee9dd16
-     - both
-     - clean clone beside the build of record top-route-10 (make top-route from top-route-09's placed database): tile, top placement, tree, global route and hold mend byte for byte the same; the build of record's detailed route 0 violations, the clone's not yet run
+     - gemm_top
+     - make top-route on the content-order flow from top-route-09's placed database: tree 844283c4, hold mend 159daecb, detailed route 0 violations after seven passes (8d6765e8); stopped there, and its build folder went with the machine before the ECO ran
      - +1.2 (global route)
      - 0
      - -15.9 (global route)
      - 0
      - 0 router markers
+     - 10,329.5 (top's own cells, global route)
+   * - rebuild-03
+     - ee9dd16
+     - both
+     - clean clone beside top-route-10: tile, top placement, tree, global route and hold mend byte for byte the same; stopped after the hold mend, and went with the machine
+     - +1.2 (global route)
+     - 0
+     - -15.9 (global route)
+     - 0
+     - --
      - 10,329.5 (top's own cells, global route)

@@ -46,5 +46,12 @@ commits, which change the ECO's script (before any ECO of either build
 has run), the documents and the records; no stage that has run reads a
 changed file.
 
-The top's detailed route, the ECO, the route mend, the flat mend, the
-final stage and the sign-off run are still to come.
+Where it stopped
+----------------
+
+The clone stopped after its hold mend. Its detailed route did not run in
+that sitting, which ended soon after the build of record's detailed route
+had finished, and before the next sitting the machine was replaced: the
+clone and its build folder went with it. The next clean
+build, ``rebuild-04``, starts again from an empty build folder on the new
+machine.
