@@ -55,10 +55,10 @@
       "+test=mismatch +passes=4",
       "+test=repeated +passes=4",
       "+test=special +passes=12",
-      "+test=drain_clear +passes=4",
+      "+test=drain_clear +case=drain_first,drain_clear +passes=4",
       "+test=odd_lengths +case=odd_lengths,basic +passes=3",
       "+test=protocol +case=protocol,stale_mask +passes=3",
-      "+test=backpressure +case=mismatch,drain_clear,protocol +passes=2",
+      "+test=backpressure +case=drain_first,mismatch,drain_clear,protocol +passes=2",
       "+test=backpressure +case=special,repeated,stale_mask,basic,formats,odd_lengths +seed=2",
       "+test=reset +case=drain_clear +passes=2",
       "+test=reset +case=mismatch +seed=2 +passes=2"

@@ -25,8 +25,10 @@ in ``design.json`` (``test=NAME``), and model checks as ``make model``.
      - A clear zeroes C, every checkpoint bank, the expected sums and their
        copy. It runs after reset before ``op_ready`` rises, and after the
        last read of a drain with clear.
-     - ``test=drain_clear`` (mismatch in the first microbatch after reset
-       and after a drain with clear); ``make model`` (clear then fault);
+     - ``test=drain_clear`` (a drain and a drain with clear before the
+       first microbatch after reset, each 64 beats of zeros; mismatch in the
+       first microbatch after reset and after a drain with clear);
+       ``make model`` (clear then fault);
        ``make reset-x`` (four-state run after reset, then a microbatch and
        a drain with no unknown bit)
    * - 2

@@ -636,6 +636,23 @@ def case_drain_clear():
     return case
 
 
+def case_drain_first():
+    case = TopCase("drain_first")
+    rng = random.Random(117)
+
+    # Reset clears C, so a drain before the first microbatch sends 64 beats
+    # of zeros, and so does a drain with clear after it. Each read passes
+    # down its tile column's chain, which must hold no token after reset.
+    case.drain_packet()
+    case.drain_packet(clear=True)
+    assert len(case.drain) == 128 and not any(case.drain)
+
+    # the first check after them, and a drain of its sums
+    passing(case, clean_beats(case, rng, 6))
+    case.drain_packet()
+    return case
+
+
 def case_odd_lengths():
     case = TopCase("odd_lengths")
     rng = random.Random(109)
@@ -801,7 +818,7 @@ def tile_commit():
 
 
 TOP_CASES = [case_basic, case_formats, case_special, case_mismatch, case_repeated, case_stale_mask,
-             case_protocol, case_drain_clear, case_odd_lengths, case_workload]
+             case_protocol, case_drain_clear, case_drain_first, case_odd_lengths, case_workload]
 # The top's sustained workload as one tile sees it: ten microbatches of 64
 # beats, each checked and committed, then a drain. Its run gives the tile's
 # activity for power.
