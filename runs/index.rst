@@ -288,3 +288,13 @@ Overflow and DRC apply to routed runs only.
      - 0
      - --
      - 10,329.5 (top's own cells, global route)
+   * - rebuild-04
+     - 5a0b516
+     - both
+     - clean build on a new machine: tile views equal the committed ones but for their header line, top tree 844283c4 again; the global route ran on, was not compared, and went with the machine
+     - -0.8 (tree)
+     - -2.2 (tree)
+     - +1.2 (tree)
+     - --
+     - --
+     - 10,074.1 (top's own cells, tree)

@@ -53,5 +53,5 @@ The clone stopped after its hold mend. Its detailed route did not run in
 that sitting, which ended soon after the build of record's detailed route
 had finished, and before the next sitting the machine was replaced: the
 clone and its build folder went with it. The next clean
-build, ``rebuild-04``, starts again from an empty build folder on the new
-machine.
+build, ``rebuild-04`` (``runs/rebuild-04.rst``), started again from an
+empty build folder on the new machine.

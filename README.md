@@ -56,10 +56,15 @@ checks pass, and no such run has passed yet:
   order that follows its content (`flow/canonical.tcl`); the tree
   databases of three runs that differed so came out as one database
   (`runs/canonical-order-01.rst`). A new top on that flow, `top-route-10`,
-  and a clean build of the same commit beside it, `rebuild-03`, are under
-  way and agree byte for byte as far as they have come
-  (`runs/rebuild-03.rst`). The committed views are still `top-route-09`'s,
-  which that flow does not rebuild, and `signoff/pending` lists the miss. A
+  routed with 0 violations, and a clean build of the same commit beside it,
+  `rebuild-03`, agreed with it byte for byte through the hold mend; both
+  stopped there, and their build folders went with the machine
+  (`runs/top-route-10.rst`, `runs/rebuild-03.rst`). A clean build on the
+  next machine, `rebuild-04`, wrote the same tree database again before its
+  build folder also went with the machine (`runs/rebuild-04.rst`). No ECO,
+  mend or sign-off run has been made on that flow, the committed views are
+  still `top-route-09`'s, which that flow does not rebuild, and
+  `signoff/pending` lists the miss. A
   clean build takes about 10.5 hours on 15 cores to its final databases and
   about 2 more for the top's sign-off run, so a clean `make signoff` spans
   sittings and resumes from the stage stamps.
