@@ -128,9 +128,11 @@ tree, global route, hold mend and the ECO's repair on one thread. On them:
   one thread writes one of several such orders from run to run
   (``runs/top-cts-repeat-02.rst``). Since commit ``ee9dd16`` the top's
   repairing stages rebuild their databases in an order that follows their
-  content (``runs/canonical-order-01.rst``); a new top on that flow,
-  ``top-route-10``, and a clean build of it, ``rebuild-03``, are not yet
-  finished (``runs/rebuild-03.rst``). A clean build takes about 10.5 hours
+  content (``runs/canonical-order-01.rst``). No top on that flow has
+  reached its ECO: ``top-route-10`` stopped after its detailed route,
+  ``rebuild-03`` after its hold mend and ``rebuild-04`` after its tree as
+  compared (``runs/top-route-10.rst``, ``runs/rebuild-03.rst``,
+  ``runs/rebuild-04.rst``). A clean build takes about 10.5 hours
   to the final databases and 2 more for the top's sign-off, so it spans
   sittings.
 - Still open from the list above: the top's register arrivals spread over

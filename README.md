@@ -55,19 +55,21 @@ checks pass, and no such run has passed yet:
   before each of its routes, rebuild their database from its DEF in an
   order that follows its content (`flow/canonical.tcl`); the tree
   databases of three runs that differed so came out as one database
-  (`runs/canonical-order-01.rst`). A new top on that flow, `top-route-10`,
-  routed with 0 violations, and a clean build of the same commit beside it,
-  `rebuild-03`, agreed with it byte for byte through the hold mend; both
-  stopped there, and their build folders went with the machine
-  (`runs/top-route-10.rst`, `runs/rebuild-03.rst`). A clean build on the
-  next machine, `rebuild-04`, wrote the same tree database again before its
-  build folder also went with the machine (`runs/rebuild-04.rst`). No ECO,
-  mend or sign-off run has been made on that flow, the committed views are
-  still `top-route-09`'s, which that flow does not rebuild, and
-  `signoff/pending` lists the miss. A
-  clean build takes about 10.5 hours on 15 cores to its final databases and
-  about 2 more for the top's sign-off run, so a clean `make signoff` spans
-  sittings and resumes from the stage stamps.
+  (`runs/canonical-order-01.rst`). No top on that flow has reached its ECO.
+  Each run on it stopped, and each build folder went with its machine:
+  - `top-route-10`, the build of record, after its detailed route, with 0
+    violations (`runs/top-route-10.rst`);
+  - `rebuild-03`, a clean build beside it, after its hold mend, byte for
+    byte the same as `top-route-10` up to there (`runs/rebuild-03.rst`);
+  - `rebuild-04`, a clean build on the next machine, after its tree as
+    compared: it wrote the same tree database, and its global route and
+    hold mend ran but were not compared (`runs/rebuild-04.rst`).
+
+  The committed views are still `top-route-09`'s, which that flow does not
+  rebuild, and `signoff/pending` lists the miss. A clean build takes about
+  10.5 hours on 15 cores to its final databases and about 2 more for the
+  top's sign-off run, so a clean `make signoff` spans sittings and resumes
+  from the stage stamps.
 
 Release 1.0 is commit `24821b2`, whose `signoff run --release` passed at
 both levels on the `tile-route-02` and `top-route-08` databases; it is not
@@ -142,8 +144,8 @@ Timing is sign-off's unless the run says otherwise. Bench figures are from
   `rebuilt` alone against `top-route-08`'s views); the top's repairing
   stages on one thread (`rebuild-02`, whose tree stage still put nets into
   other places of the net table); and those stages' databases rebuilt in
-  content order (commit `ee9dd16`), whose top and clean build are not yet
-  finished. The step carries no pin access points and no violation
+  content order (commit `ee9dd16`), whose runs have not reached the ECO
+  (see Status). The step carries no pin access points and no violation
   markers; each route but the route mend's finds the first again, and the
   ECO removes the second before its route.
 - `make top-check` failed on every top floorplan since the tiles were put
