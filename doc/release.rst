@@ -129,11 +129,14 @@ tree, global route, hold mend and the ECO's repair on one thread. On them:
   (``runs/top-cts-repeat-02.rst``). Since commit ``ee9dd16`` the top's
   repairing stages rebuild their databases in an order that follows their
   content (``runs/canonical-order-01.rst``). No top on that flow has
-  reached its ECO: ``top-route-10`` stopped after its detailed route,
+  finished its ECO: ``top-route-10`` stopped after its detailed route,
   ``rebuild-03`` after its hold mend and ``rebuild-04`` after its tree as
-  compared (``runs/top-route-10.rst``, ``runs/rebuild-03.rst``,
-  ``runs/rebuild-04.rst``). A clean build takes about 10.5 hours
-  to the final databases and 2 more for the top's sign-off, so it spans
+  compared; ``top-route-11`` repeated ``top-route-10`` byte for byte
+  through the detailed route and had its ECO running, and ``rebuild-05``
+  stopped after its hold mend (``runs/top-route-10.rst``,
+  ``runs/rebuild-03.rst``, ``runs/rebuild-04.rst``,
+  ``runs/top-route-11.rst``, ``runs/rebuild-05.rst``). A clean build
+  takes about 10.5 hours to the final databases and 2 more for the top's sign-off, so it spans
   sittings.
 - Still open from the list above: the top's register arrivals spread over
   110.8 ps at SS against the 60 ps aimed at, with 5,658 hold buffers; hold

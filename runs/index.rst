@@ -298,3 +298,23 @@ Overflow and DRC apply to routed runs only.
      - --
      - --
      - 10,074.1 (top's own cells, tree)
+   * - top-route-11
+     - ab56d5f
+     - both
+     - make from an empty build folder on the content-order flow: tile signed off again (SIGNOFF PASS, 29 passed), top tree 844283c4, hold mend 159daecb, detailed route 0 violations after seven passes, 8d6765e8, byte for byte top-route-10's; its ECO started at 08:48 UTC on 2026-12-31 (runs/top-route-11.rst gives where it stopped)
+     - +1.2 (global route)
+     - 0
+     - -15.9 (global route)
+     - 0
+     - 0 router markers
+     - 10,329.5 (top's own cells, global route)
+   * - rebuild-05
+     - dee8d29
+     - both
+     - clean clone beside top-route-11: tile, top placement, tree, global route and hold mend byte for byte the same; stopped two minutes into its detailed route so that top-route-11's ECO had the memory
+     - +1.2 (global route)
+     - 0
+     - -15.9 (global route)
+     - 0
+     - --
+     - 10,329.5 (top's own cells, global route)

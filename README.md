@@ -55,15 +55,26 @@ checks pass, and no such run has passed yet:
   before each of its routes, rebuild their database from its DEF in an
   order that follows its content (`flow/canonical.tcl`); the tree
   databases of three runs that differed so came out as one database
-  (`runs/canonical-order-01.rst`). No top on that flow has reached its ECO.
-  Each run on it stopped, and each build folder went with its machine:
+  (`runs/canonical-order-01.rst`). No top on that flow has finished its
+  ECO. Where each run on it stopped (the first three build folders went
+  with their machines):
   - `top-route-10`, the build of record, after its detailed route, with 0
     violations (`runs/top-route-10.rst`);
   - `rebuild-03`, a clean build beside it, after its hold mend, byte for
     byte the same as `top-route-10` up to there (`runs/rebuild-03.rst`);
   - `rebuild-04`, a clean build on the next machine, after its tree as
     compared: it wrote the same tree database, and its global route and
-    hold mend ran but were not compared (`runs/rebuild-04.rst`).
+    hold mend ran but were not compared (`runs/rebuild-04.rst`);
+  - `top-route-11`, the current build of record, made from an empty build
+    folder on commit `ab56d5f`: its tile passes sign-off again, and its top
+    came out byte for byte `top-route-10`'s through the detailed route (0
+    violations); its ECO was running when this was written, and its route
+    mend, flat mend, final stage, sign-off run and checks have not run
+    (`runs/top-route-11.rst`);
+  - `rebuild-05`, a clean clone beside it, after its hold mend, byte for
+    byte the same as `top-route-11` up to there; its detailed route was
+    stopped two minutes in, to give `top-route-11`'s ECO the memory
+    (`runs/rebuild-05.rst`).
 
   The committed views are still `top-route-09`'s, which that flow does not
   rebuild, and `signoff/pending` lists the miss. A clean build takes about
