@@ -136,8 +136,8 @@ tree, global route, hold mend and the ECO's repair on one thread. On them:
   stopped after its hold mend (``runs/top-route-10.rst``,
   ``runs/rebuild-03.rst``, ``runs/rebuild-04.rst``,
   ``runs/top-route-11.rst``, ``runs/rebuild-05.rst``). A clean build
-  takes about 10.5 hours to the final databases and 2 more for the top's sign-off, so it spans
-  sittings.
+  takes about 10.5 hours to the final databases and 2 more for the top's
+  sign-off, so it spans sittings.
 - Still open from the list above: the top's register arrivals spread over
   110.8 ps at SS against the 60 ps aimed at, with 5,658 hold buffers; hold
   at FF is small inside the top (+3.0 ps in sign-off, +1.5 ps in flat
