@@ -132,7 +132,7 @@ tree, global route, hold mend and the ECO's repair on one thread. On them:
   finished its ECO: ``top-route-10`` stopped after its detailed route,
   ``rebuild-03`` after its hold mend and ``rebuild-04`` after its tree as
   compared; ``top-route-11`` repeated ``top-route-10`` byte for byte
-  through the detailed route and had its ECO running, and ``rebuild-05``
+  through the detailed route and stopped there, in its ECO, and ``rebuild-05``
   stopped after its hold mend (``runs/top-route-10.rst``,
   ``runs/rebuild-03.rst``, ``runs/rebuild-04.rst``,
   ``runs/top-route-11.rst``, ``runs/rebuild-05.rst``). A clean build

@@ -301,7 +301,7 @@ Overflow and DRC apply to routed runs only.
    * - top-route-11
      - ab56d5f
      - both
-     - make from an empty build folder on the content-order flow: tile signed off again (SIGNOFF PASS, 29 passed), top tree 844283c4, hold mend 159daecb, detailed route 0 violations after seven passes, 8d6765e8, byte for byte top-route-10's; its ECO started at 08:48 UTC on 2026-12-31 (runs/top-route-11.rst gives where it stopped)
+     - make from an empty build folder on the content-order flow: tile signed off again (SIGNOFF PASS, 29 passed), top tree 844283c4, hold mend 159daecb, detailed route 0 violations after seven passes, 8d6765e8, byte for byte top-route-10's; its ECO's route stopped twice on DRT-1231 at scan-enable pins of untouched flops, and the build was stopped in the third attempt, so it stopped after its detailed route
      - +1.2 (global route)
      - 0
      - -15.9 (global route)

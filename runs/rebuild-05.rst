@@ -45,7 +45,7 @@ top ``11_global_route.odb``,                   byte for byte the same
 Where it stands
 ---------------
 
-At 09:00 UTC on 2026-12-31 the clone had stopped after its hold mend. Its
+The clone stopped after its hold mend. Its
 detailed route, ECO, route mend, flat mend, final stage and ``make
 signoff`` have not run. Once ``top-route-11``'s views are committed, the
 clone is to take that commit, which changes no input of a flow stage, and

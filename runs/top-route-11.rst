@@ -54,7 +54,17 @@ detailed route      12       2 h 24 min   06:21 to 08:45 UTC (the router's own
                                           violations after each pass 22,980, 3,283,
                                           2,173, 71, 5, 5, 0; 746,282 um, 707,697
                                           vias; ``12_route.odb`` ``8d6765e8...``
-ECO                 1, 12    --           from 08:48 UTC
+ECO, repair         1        7 min        08:48 to 08:55 UTC; before: setup +12.8 ps,
+                                          hold -52.3 ps on its own extraction; 74 port
+                                          registers onto 14 new leaves, 2 delay
+                                          buffers ahead of the tiles' root; 1,457
+                                          instances new or changed, 14 removed, 2,866
+                                          nets to route, 523 of them made anew, and
+                                          10,269 scan-input nets routed again
+ECO, route          12       stopped      attempt 1 from 08:56 and attempt 2 from
+                                          09:32 each stopped on ``DRT-1231`` before the
+                                          end of the router's first pass; attempt 3
+                                          from 10:16 was stopped at 10:33 (below)
 ==================  =======  ===========  ================================================
 
 The detailed route's database is byte for byte ``top-route-10``'s
@@ -72,12 +82,26 @@ The router's own lines at the end of the stage:
    [INFO DRT-0267] cpu time = 24:38:17, elapsed time = 02:20:10, memory = 24734.23 (MB), peak = 28948.72 (MB)
    detailed route: 0 violations
 
-Where it stands
----------------
+Where it stopped
+----------------
 
-This record was last written at 09:00 UTC on 2026-12-31, with the ECO
-running. The sitting's end stops every run, and a stage that has not
-finished by then starts again from its input in the next sitting; the
-stage stamps keep the databases above. The route mend, the flat mend, the
-final stage, the top's sign-off run and the project's checks on this top
-have not run.
+The ECO's route stopped twice on a pin without an access point, each time
+on the scan enable of an untouched flop, and the ECO routed that net again
+in its next attempt (``FLW-0072``), as it does:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_operand_trunk/g_column\[2\].column_data\[13\]$_DFF_P_/SE does not have access point
+   [WARNING FLW-0072] ECO detailed route: u_operand_trunk/g_column\[2\].column_data\[13\]$_DFF_P_/SE has no access point, net scan_enable_0_222_out is routed again
+   [ERROR DRT-1231] Pin u_drain_collector/g_entry\[14\].stored\[122\]$_DFF_P_/SE does not have access point
+   [WARNING FLW-0072] ECO detailed route: u_drain_collector/g_entry\[14\].stored\[122\]$_DFF_P_/SE has no access point, net scan_enable_0_392_out is routed again
+
+The third attempt started at 10:16 UTC. A whole ECO route took 2 h 21 min
+on ``top-route-09``, so this one would have ended after the sitting, and
+the build was stopped at 10:33 UTC, with no ECO database written. The
+build therefore stopped after its detailed route: the databases up to
+``12_route.odb`` stand in its build folder, and the next ``make top-eco``
+starts the ECO again from that database, at its first attempt. The route
+mend, the flat mend, the final stage, the top's sign-off run and the
+project's checks on this top have not run, and no view was committed from
+it.

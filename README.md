@@ -68,9 +68,10 @@ checks pass, and no such run has passed yet:
   - `top-route-11`, the current build of record, made from an empty build
     folder on commit `ab56d5f`: its tile passes sign-off again, and its top
     came out byte for byte `top-route-10`'s through the detailed route (0
-    violations); its ECO was running when this was written, and its route
-    mend, flat mend, final stage, sign-off run and checks have not run
-    (`runs/top-route-11.rst`);
+    violations); it stopped after its detailed route, during the third
+    attempt of its ECO's route (the first two stopped on `DRT-1231` at
+    scan-enable pins), and its ECO, route mend, flat mend, final stage,
+    sign-off run and checks have not run (`runs/top-route-11.rst`);
   - `rebuild-05`, a clean clone beside it, after its hold mend, byte for
     byte the same as `top-route-11` up to there; its detailed route was
     stopped two minutes in, to give `top-route-11`'s ECO the memory
