@@ -236,9 +236,9 @@ in ``design.json`` (``test=NAME``), and model checks as ``make model``.
      - ``make tile-eco`` and ``make top-eco`` repair on extracted parasitics
        and reroute only the nets they touched, again after a pin without
        access; at the top a clock step first sets the tiles' lead and the
-       late port registers' leaves. After a stop on a scan input every scan
-       input's net is routed again, and the stage fails on connected nets
-       without wires.
+       late port registers' leaves. Every net on a scan flop's scan input
+       and scan enable is routed again from the first attempt, and the
+       stage fails on connected nets without wires.
      - ``top-route-05`` ran ``make top-eco`` on ``top-route-04``: three
        attempts stopped on DRT-1231 at scan inputs, the fourth routed clean,
        but the 474 nets that the ECO created had no route guide and stayed

@@ -216,15 +216,18 @@ if {[llength $unguided]} {
     utl::error FLW 76 "ECO: [llength $unguided] of the nets to route have no route guide, first [lindex $unguided 0]"
 }
 
-# Nets on scan inputs that are not yet to be routed, with wires
-proc scan_input_nets {block pin skip} {
+# Nets on the scan flops' scan pins (eco(scan_pins)) that are not yet to
+# be routed, with wires
+proc scan_pin_nets {block pins skip} {
     set found {}
     foreach inst [$block getInsts] {
-        set iterm [$inst findITerm $pin]
-        if {$iterm eq "NULL"} continue
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getWire] eq "NULL" || [dict exists $skip [$net getName]]} continue
-        dict set found [$net getName] $net
+        foreach pin $pins {
+            set iterm [$inst findITerm $pin]
+            if {$iterm eq "NULL"} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getWire] eq "NULL" || [dict exists $skip [$net getName]]} continue
+            dict set found [$net getName] $net
+        }
     }
     return $found
 }
@@ -233,17 +236,21 @@ proc scan_input_nets {block pin skip} {
 # A router pass that rips up an untouched net may find a pin of it without
 # an access point (DRT-1231) and stop. That net then loses its wires as
 # well, and the route starts again from this database.
-# Where the settings say so, every net on a scan input is routed again
-# from the first attempt: on the top, three attempts running stopped so
-# on scan inputs of untouched flops, and the fourth, with them all routed
-# again, routed clean (top-route-05).
-if {[info exists eco(scan_input_first)] && $eco(scan_input_first)} {
-    set more [scan_input_nets $block $eco(scan_input) $nets]
+# The stops have all come on scan pins of scan flops that the ECO did not
+# touch: on scan inputs (SI) three attempts running in top-route-05, whose
+# fourth, with every scan input's net routed again, routed clean; and on
+# scan enables (SE) in rebuild-01 and in both of top-route-11's attempts
+# (25 to 45 minutes into a 12-thread route each), where only the one net
+# was routed again after each stop. Where the settings say so, every net on
+# each of those pins is routed again from the first attempt, so that no
+# such net keeps wires for the router to rip up.
+if {[info exists eco(scan_pins_first)] && $eco(scan_pins_first)} {
+    set more [scan_pin_nets $block $eco(scan_pins) $nets]
     dict for {name net} $more {
         odb::dbWire_destroy [$net getWire]
         dict set nets $name $net
     }
-    utl::info FLW 77 "ECO detailed route: [dict size $more] more nets on scan inputs are routed again"
+    utl::info FLW 77 "ECO detailed route: [dict size $more] more nets on scan pins $eco(scan_pins) are routed again"
 }
 set placed ${out}_placed.odb
 set log ${out}_route.log
@@ -283,16 +290,14 @@ while 1 {
         utl::warn FLW 72 "ECO detailed route: $pin has no access point, net [$net getName] is routed again"
         dict set more [$net getName] $net
     }
-    # On the top the router stopped so on the scan input of an untouched
-    # scan flop in three attempts running, a different one each time, about
-    # 45 minutes into each. After the first such stop every net on a scan
-    # input is routed again.
-    if {[info exists eco(scan_input)]} {
+    # After a stop on a scan pin, every net on the scan pins is routed
+    # again, where the first attempt did not already do so.
+    if {[info exists eco(scan_pins)]} {
         foreach pin [lsort -unique $stuck_pins] {
-            if {[[[$block findITerm $pin] getMTerm] getName] ne $eco(scan_input)} continue
-            set scan [scan_input_nets $block $eco(scan_input) [dict merge $nets $more]]
+            if {[[[$block findITerm $pin] getMTerm] getName] ni $eco(scan_pins)} continue
+            set scan [scan_pin_nets $block $eco(scan_pins) [dict merge $nets $more]]
             set more [dict merge $more $scan]
-            utl::warn FLW 74 "ECO detailed route: [dict size $scan] more nets on scan inputs are routed again"
+            utl::warn FLW 74 "ECO detailed route: [dict size $scan] more nets on scan pins are routed again"
             break
         }
     }

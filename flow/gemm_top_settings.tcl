@@ -110,12 +110,13 @@ set route(end_iteration) 64
 set eco(hold_target)    10    ;# ps of hold slack that the ECO aims at
 set eco(setup_margin)   5     ;# ps of setup slack that the repairs keep for the route (trial on top-route-04: +0.6 at 0)
 set eco(route_attempts) 4     ;# detailed routes, each after a pin without access (DRT-1231)
-set eco(scan_input)     SI    ;# after a DRT-1231 on a scan input, every scan input's net is routed again
-set eco(scan_input_first) 1   ;# route every scan input's net again from the first attempt (top-route-05)
+set eco(scan_pins)      {SI SE} ;# scan flops' pins on which the router stopped with DRT-1231 (top-route-05, top-route-11)
+set eco(scan_pins_first) 1    ;# route every net on those pins again from the first attempt
 # Route mend after the ECO (flow/route_mend.tcl): the router's report that
 # names the nets to route again
 set mend(report)        eco_drc.rpt
 set mend(attempts)      3     ;# detailed routes, each after a pin without access (DRT-1231)
+set mend(scan_pins)     {SI SE} ;# every net on these pins is routed again from the first attempt (top-route-07, top-route-09)
 # Flat mend after the route mend (flow/flat_mend.tcl): slack in ps that
 # the flat rounds aim at, above flat timing's limit of 0 by more than the
 # 1.8 ps by which a swap moved the input budgets' reference register

@@ -100,6 +100,26 @@ foreach name $names {
     }
 }
 
+# Every net on the scan flops' scan pins (mend(scan_pins)) is routed again
+# from the first attempt, as in the ECO (flow/eco.tcl): the stops below came
+# on such pins of flops that the stage did not touch (top-route-07 and
+# top-route-09 here, top-route-11 in the ECO), and a net that keeps no wires
+# is not ripped up by the router.
+if {[info exists mend(scan_pins)]} {
+    set scan {}
+    foreach inst [$block getInsts] {
+        foreach pin $mend(scan_pins) {
+            set term [$inst findITerm $pin]
+            if {$term eq "NULL"} continue
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            dict set scan [$net getName] 1
+        }
+    }
+    utl::info FLW 111 "route mend: [dict size $scan] more nets on scan pins $mend(scan_pins) are routed again"
+}
+
 # The route takes the access points that the ECO's route stored with every
 # pin (-no_pin_access, in flow/route_mend_route.tcl). On top-route-07 the
 # route stopped with DRT-1231 on the scan-enable pin of a flop on an

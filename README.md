@@ -148,7 +148,10 @@ Timing is sign-off's unless the run says otherwise. Bench figures are from
   the route mend mends that afterwards. On `top-route-09` the top's ECO
   route took 2 h 21 min at 12 threads and the mend 2 h 14 min, since their
   first iterations walk the whole die and every scan input's net is routed
-  again to avoid DRT-1231.
+  again to avoid DRT-1231. Both stages now also route every scan-enable
+  net again from their first attempt, since `top-route-11`'s ECO route
+  stopped twice on DRT-1231 at scan-enable pins of untouched flops; no
+  ECO has yet run with that setting.
 - `make signoff` from a clean checkout does not rebuild the committed top
   (see Status). Three remedies: each stage pinned to the thread count of
   the build of record (`rebuild-01`, whose tree stage at 8 threads put
