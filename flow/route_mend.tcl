@@ -106,7 +106,7 @@ foreach name $names {
 # top-route-09 here, top-route-11 in the ECO), and a net that keeps no wires
 # is not ripped up by the router.
 if {[info exists mend(scan_pins)]} {
-    set scan {}
+    set rerouted {}
     foreach inst [$block getInsts] {
         foreach pin $mend(scan_pins) {
             set term [$inst findITerm $pin]
@@ -114,10 +114,10 @@ if {[info exists mend(scan_pins)]} {
             set net [$term getNet]
             if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
             odb::dbWire_destroy [$net getWire]
-            dict set scan [$net getName] 1
+            dict set rerouted [$net getName] 1
         }
     }
-    utl::info FLW 111 "route mend: [dict size $scan] more nets on scan pins $mend(scan_pins) are routed again"
+    utl::info FLW 111 "route mend: [dict size $rerouted] more nets on scan pins $mend(scan_pins) are routed again"
 }
 
 # The route takes the access points that the ECO's route stored with every
