@@ -1,0 +1,133 @@
+Top on the content-order flow, with scan pins routed again from the first attempt
+=================================================================================
+
+This is a top built to be carried to its end on the current flow. It is
+``make`` in the repository's own checkout from an empty build folder, on a
+new machine (the build folders of ``top-route-11`` and ``rebuild-05`` went
+with the machine before). It started on commit ``6a6d254``; the ECO ran
+on ``e37fd88``, which routes every net on a scan flop's scan input (SI)
+and scan enable (SE) again from the ECO's and the route mend's first
+attempt, and the route mend on ``d8a5b69``, which mends a name clash in
+that step of the route mend. Neither commit changes an input of a stage
+before the ECO. A clean clone beside it, ``rebuild-06``
+(``runs/rebuild-06.rst``), is compared with it stage by stage.
+
+Why the scan pins
+-----------------
+
+Every stop of an ECO or route mend on ``DRT-1231`` (a pin without an
+access point) on record came on a scan pin of a scan flop that the stage
+had not touched: on scan inputs three attempts running in
+``top-route-05``, whose fourth, with every scan input's net routed again,
+routed clean; on scan enables in the route mends of ``top-route-07`` and
+``top-route-09``, in the ECO of ``rebuild-01``, and twice in
+``top-route-11``'s ECO, which each time routed only the one net again and
+so stopped 25 to 45 minutes into each 12-thread attempt. A net that keeps
+no wires is not ripped up by the router mid-route, so the ECO
+(``eco(scan_pins)``) and the route mend (``mend(scan_pins)``) now route
+every net on both pins again before their first attempt.
+
+Sitting
+-------
+
+2027-01-01 from 06:28 UTC: ``make -j3 top-route``, then ``make top-eco``,
+``make top-route-mend``, ``make top-flat-mend`` and ``make top-final`` in
+turn. The top's stages that use 12 threads and about 30 GB (detailed
+route, ECO, route mend) run one at a time across this build and
+``rebuild-06``, under one lock. ``make signoff-tile`` ran beside the top's
+placement. This machine ran the same stages about twice as fast as the
+one before.
+
+Stages
+------
+
+Times are wall-clock on the 15-core machine, with ``rebuild-06`` beside.
+
+==================  =======  ===========  ================================================
+Stage               Threads  Time         Result (the flow's SDC; SS setup, FF hold)
+==================  =======  ===========  ================================================
+tile                8        25 min       06:28 to 06:54 UTC with the top's synthesis;
+                                          final report setup +63.8 ps, hold +6.3 ps,
+                                          68,727 instances; ``final.odb``
+                                          ``60d46755...``; LEF and Liberty at SS and FF
+                                          equal ``views/gemm_tile/`` but for the
+                                          committed files' header line
+tile sign-off       4 jobs   10 min       ``make signoff-tile``: SIGNOFF PASS, 29 passed
+floorplan to        8        9 min        06:54 to 07:03; repair setup +16.7 ps;
+detailed placement                        ``9_place.odb`` ``aed96658...``, 71,902
+                                          instances
+clock tree          1        8 min        setup -0.8 ps, TNS -2.2 ps, hold +1.2 ps,
+                                          82,132 instances; ``10_cts.odb``
+                                          ``844283c4...``
+global route        1        29 min       setup +1.2 ps, hold -15.9 ps, 84,453
+                                          instances; ``11_global_route.odb``
+                                          ``159daecb...``
+hold mend           1        2 min        database unchanged, ``159daecb...``
+detailed route      12       1 h 6 min    07:42 to 08:48 UTC (the router's own
+                                          elapsed time 1 h 3 min, peak 29.4 GB);
+                                          violations after each pass 22,980, 3,283,
+                                          2,173, 71, 5, 5, 0; 746,282 um, 707,697
+                                          vias; ``12_route.odb`` ``8d6765e8...``
+ECO, repair         1        5 min        08:48 to 08:53 UTC; before: setup +12.8 ps,
+                                          hold -52.3 ps; 74 port registers onto 14 new
+                                          leaves (9 still outside the window), 2 delay
+                                          buffers ahead of the tiles' root; 1,457
+                                          instances new or changed, 14 removed, 2,866
+                                          nets to route, 523 made anew, and 10,788
+                                          more nets on scan pins routed again
+ECO, route          12       58 min       one attempt, 08:53 to 09:51 UTC (the
+                                          router's own 55 min, peak 29.0 GB); no
+                                          ``DRT-1231``; violations 18,220, 2,212,
+                                          1,679, 42, 5, 5, then 2 or 3 in each
+                                          stubborn-tiles pass to the 64th: 3 left;
+                                          748,216 um, 715,767 vias; after: setup
+                                          +7.1 ps, hold -0.0 ps, 0 slew violations,
+                                          85,870 instances; ``13_eco.odb``
+                                          ``896c9c66...``
+==================  =======  ===========  ================================================
+
+The detailed route's database is byte for byte ``top-route-10``'s and
+``top-route-11``'s (``8d6765e8...``): the same hold-mend database has now
+given the same routed database on three machines. The tile's final
+database is ``top-route-11``'s too.
+
+The ECO's route ran without a stop, in one attempt, where
+``top-route-11``'s had stopped twice before the end of its first pass:
+
+.. code-block:: text
+
+   [INFO FLW-0077] ECO detailed route: 10788 more nets on scan pins SI SE are routed again
+   eco route: 3 violations
+   eco: detailed route in 1 attempts, 3 violations
+   eco: after, setup 7.1 ps, hold -0.0 ps, 0 slew violations
+
+Its three violations lie on one clock net, the leaf to which the ECO's
+clock step moved four port registers 55.9 um away, and so the same kind
+as ``top-route-07``'s (``runs/top-route-07.rst``): the net's guides still
+covered only its old pins, and the router reached the new one over a
+tile's edge on M6:
+
+.. code-block:: text
+
+   violation type: Short
+   	srcs: net:VDD net:clk_balance_net_987
+   	bbox = (71.7330, 30.4640) - (71.8510, 30.4960) on Layer M6
+   violation type: Short
+   	srcs: net:clk_balance_net_987 inst:u_tile_3_0
+   violation type: Lef58CutSpacingTable
+   	srcs: net:clk_balance_net_987
+
+The route mend makes that net anew with guides to every pin
+(``u_scan_edge/clk_port_99/A`` lay outside them) and routes it again.
+
+The route mend's first start, on ``e37fd88``, stopped at once, before any
+route: the new step's count used the name ``scan``, which the settings
+already hold as the scan insertion's array (``can't set "scan": variable
+is array``). Commit ``d8a5b69`` renames it, and the route mend started
+again at 10:04 UTC:
+
+.. code-block:: text
+
+   [INFO FLW-0102] route mend: 3 violations in eco_drc.rpt, 1 nets to route again
+   route mend: clk_balance_net_987 (CLOCK), pins outside its guides: u_scan_edge/clk_port_99/A
+   [INFO FLW-0111] route mend: 11069 more nets on scan pins SI SE are routed again

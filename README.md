@@ -150,8 +150,15 @@ Timing is sign-off's unless the run says otherwise. Bench figures are from
   first iterations walk the whole die and every scan input's net is routed
   again to avoid DRT-1231. Both stages now also route every scan-enable
   net again from their first attempt, since `top-route-11`'s ECO route
-  stopped twice on DRT-1231 at scan-enable pins of untouched flops; no
-  ECO has yet run with that setting.
+  stopped twice on DRT-1231 at scan-enable pins of untouched flops.
+  `top-route-12`'s ECO route, the first with that setting, ran in one
+  attempt with no such stop. Its fallback step, which routes the scan
+  pins' nets again after a stop on one of them when they were not routed
+  again from the start, assigns to the name `scan`, which the settings
+  hold as an array, so it would stop with a Tcl error; with the
+  committed setting (`eco(scan_pins_first) 1`) that step cannot be
+  reached, and it has not been mended, since any edit to the ECO's
+  script reruns that stage.
 - `make signoff` from a clean checkout does not rebuild the committed top
   (see Status). Three remedies: each stage pinned to the thread count of
   the build of record (`rebuild-01`, whose tree stage at 8 threads put
