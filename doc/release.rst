@@ -129,15 +129,20 @@ tree, global route, hold mend and the ECO's repair on one thread. On them:
   (``runs/top-cts-repeat-02.rst``). Since commit ``ee9dd16`` the top's
   repairing stages rebuild their databases in an order that follows their
   content (``runs/canonical-order-01.rst``). No top on that flow has
-  finished its ECO: ``top-route-10`` stopped after its detailed route,
-  ``rebuild-03`` after its hold mend and ``rebuild-04`` after its tree as
-  compared; ``top-route-11`` repeated ``top-route-10`` byte for byte
-  through the detailed route and stopped there, in its ECO, and ``rebuild-05``
-  stopped after its hold mend (``runs/top-route-10.rst``,
+  reached its final database: ``top-route-10`` stopped after its detailed
+  route, ``rebuild-03`` after its hold mend and ``rebuild-04`` after its
+  tree as compared; ``top-route-11`` repeated ``top-route-10`` byte for
+  byte through the detailed route and stopped there, in its ECO, and
+  ``rebuild-05`` stopped after its hold mend (``runs/top-route-10.rst``,
   ``runs/rebuild-03.rst``, ``runs/rebuild-04.rst``,
-  ``runs/top-route-11.rst``, ``runs/rebuild-05.rst``). A clean build
-  takes about 10.5 hours to the final databases and 2 more for the top's
-  sign-off, so it spans sittings.
+  ``runs/top-route-11.rst``, ``runs/rebuild-05.rst``). ``top-route-12``,
+  with every scan-pin net routed again from the ECO's first attempt,
+  routed its ECO and route mend in one attempt each, with no
+  ``DRT-1231`` and 0 violations after the mend, and stopped in the flat
+  mend on flat hold at FF, -0.37 ps at one endpoint that no swap helps
+  (``runs/top-route-12.rst``); ``rebuild-06`` beside it is described in
+  ``runs/rebuild-06.rst``. On the machine of those two runs a build took
+  about 4.5 hours to the route mend.
 - Still open from the list above: the top's register arrivals spread over
   110.8 ps at SS against the 60 ps aimed at, with 5,658 hold buffers; hold
   at FF is small inside the top (+3.0 ps in sign-off, +1.5 ps in flat

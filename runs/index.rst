@@ -318,3 +318,23 @@ Overflow and DRC apply to routed runs only.
      - 0
      - --
      - 10,329.5 (top's own cells, global route)
+   * - top-route-12
+     - 6a6d254 (ECO e37fd88, route mend d8a5b69)
+     - both
+     - make from an empty build folder on a new machine: tile final 60d46755 and SIGNOFF PASS, 29 passed; top byte for byte top-route-11's through its detailed route (8d6765e8); ECO route and route mend with every scan-pin net routed again from the start, one attempt each, no DRT-1231, 0 violations after the mend (2d65f0f4); stopped in the flat mend on flat hold at FF, -0.37 ps from u_tile_3_1's chain_out_data[39], which no swap mends
+     - +7.1 (ECO, after)
+     - 0
+     - -0.0 (ECO, on the views); -0.37 (flat, FF)
+     - 0
+     - 0 router markers
+     - 10,435.5 (top's own cells, ECO)
+   * - rebuild-06
+     - 6a6d254, later pulled
+     - both
+     - clean clone beside top-route-12: tile final and top placement, tree, global route and hold mend byte for byte the same; tile SIGNOFF PASS, 28 passed; later stages in runs/rebuild-06.rst
+     - +1.2 (global route)
+     - 0
+     - -15.9 (global route)
+     - 0
+     - --
+     - 10,329.5 (top's own cells, global route)

@@ -131,3 +131,61 @@ again at 10:04 UTC:
    [INFO FLW-0102] route mend: 3 violations in eco_drc.rpt, 1 nets to route again
    route mend: clk_balance_net_987 (CLOCK), pins outside its guides: u_scan_edge/clk_port_99/A
    [INFO FLW-0111] route mend: 11069 more nets on scan pins SI SE are routed again
+
+==================  =======  ===========  ================================================
+Stage               Threads  Time         Result
+==================  =======  ===========  ================================================
+route mend          12       58 min       10:04 to 11:02 UTC, one attempt, no
+                                          ``DRT-1231`` (the router's own 56 min, peak
+                                          28.4 GB); violations 15,453, 1,488, 945,
+                                          21, 1, 1, 0; 748,194 um, 715,936 vias;
+                                          ``14_route_mend.odb`` ``2d65f0f4...``
+flat mend           4        6 min        first round, hold at FF in both modes,
+                                          stopped the stage (below)
+==================  =======  ===========  ================================================
+
+Where it stopped
+----------------
+
+The flat mend reads the top's netlist with every tile's own netlist and
+parasitics, one mode and corner a session, and swaps top-level cells'
+threshold voltage where that misses what the tile views meet. Its first
+round found 33 hold endpoints under its 2 ps margin at FF in each mode,
+made 25 swaps, and stopped the stage on one endpoint still below 0:
+
+.. code-block:: text
+
+   flat-mend func fast: 33 hold endpoints below 2 ps
+   flat-mend func fast: hold u_drain_collector/g_column[1].g_stage[0].data[39]$_DFF_P_/D: -0.37 -> -0.37 ps by nothing
+   flat-mend func fast: after 25 swaps: setup WNS 175.48 ps, hold WNS -0.35 ps
+   FAIL: flat-mend func fast: below 0 ps: u_drain_collector/g_column[1].g_stage[0].data[39]$_DFF_P_/D, hold WNS -0.35 ps
+
+Eight endpoints, all in the drain collector's first stage of column 1
+and all fed by ``u_tile_3_1``'s ``chain_out_data``, were helped by no swap
+(``data[39]`` -0.37 ps, ``data[6]`` +0.39, ``data[34]`` +0.41, ``data[4]``
++0.53, ``data[2]`` +0.80, ``data[3]`` +1.25, ``data[35]`` +1.26,
+``data[37]`` +1.68). On ``top-route-09`` five such endpoints ended at
++1.5 ps, so this path has had under 2 ps of flat margin on both tops.
+
+The same path at FF in two OpenSTA sessions on the route mend's netlist
+and parasitics and the sign-off SDC, one with the tile's fast Liberty
+view and one with the tile's own netlist and SPEF (scratch scripts
+outside the tree, run once):
+
+==============================================  ===========  ============
+                                                Tile view    Flat
+==============================================  ===========  ============
+``u_tile_3_1/clk`` to ``chain_out_data[39]``    166.17 ps    158.49 ps
+data arrival at the capturing flop's D          463.06 ps    453.39 ps
+capture clock at its CLK                        439.56 ps    439.56 ps
+hold slack                                      +9.31 ps     -0.37 ps
+==============================================  ===========  ============
+
+The tile's fast view gives this output 7.7 ps more clock to output than
+the tile's own netlist does (a tree latency of 111.6 ps inside the tile
+at FF, then 31.0 ps of clock to QN and 15.9 ps out). The ECO repairs hold
+on the views to its 10 ps target, so on these paths about 10 ps of that
+target is the view's, and flat timing reads 0 give or take 2 ps; a
+threshold-voltage swap of the capturing flop does not move it. The top
+stopped here: no ``15_flat_mend.odb``, final database, views, sign-off
+run or project check came from it.

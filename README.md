@@ -75,13 +75,28 @@ checks pass, and no such run has passed yet:
   - `rebuild-05`, a clean clone beside it, after its hold mend, byte for
     byte the same as `top-route-11` up to there; its detailed route was
     stopped two minutes in, to give `top-route-11`'s ECO the memory
-    (`runs/rebuild-05.rst`).
+    (`runs/rebuild-05.rst`);
+  - `top-route-12`, the current build of record, made from an empty build
+    folder on a new machine from commit `6a6d254`, with the ECO of commit
+    `e37fd88` and the route mend of `d8a5b69`: byte for byte
+    `top-route-11`'s through the detailed route; its ECO route and route
+    mend, with every net on a scan flop's scan input and scan enable
+    routed again from the first attempt, each ran in one attempt with no
+    `DRT-1231`, and the mend left 0 violations; it stopped in the flat
+    mend, on flat hold at FF of -0.37 ps at
+    `u_drain_collector/g_column[1].g_stage[0].data[39]`, fed by
+    `u_tile_3_1`'s `chain_out_data[39]`, which no threshold-voltage swap
+    mends; the tile's fast view gives that output 7.7 ps more clock to
+    output than the tile's own netlist, so the ECO's 10 ps hold target on
+    the views leaves about 0 flat (`runs/top-route-12.rst`);
+  - `rebuild-06`, a clean clone beside it (`runs/rebuild-06.rst`).
 
   The committed views are still `top-route-09`'s, which that flow does not
-  rebuild, and `signoff/pending` lists the miss. A clean build takes about
+  rebuild, and `signoff/pending` lists the miss. A clean build took about
   10.5 hours on 15 cores to its final databases and about 2 more for the
-  top's sign-off run, so a clean `make signoff` spans sittings and resumes
-  from the stage stamps.
+  top's sign-off run on the machine of `top-route-11`, and about 4.5 hours
+  to the route mend on that of `top-route-12`; a clean `make signoff`
+  resumes from the stage stamps.
 
 Release 1.0 is commit `24821b2`, whose `signoff run --release` passed at
 both levels on the `tile-route-02` and `top-route-08` databases; it is not
@@ -140,10 +155,14 @@ Timing is sign-off's unless the run says otherwise. Bench figures are from
   hold) pass. The spread comes from routing, which sped the tiles' tree and
   the registers' by different amounts after the tree was balanced on
   placement parasitics (*Blairmore-GEMM closure*, Clock tree).
-- Flat timing's worst hold at FF is +1.5 ps, from `u_tile_3_1`'s
-  `chain_out_data[6]` into the drain collector's first stage, one of five
-  endpoints under the flat mend's 2 ps margin that no swap of a top-level
-  cell helps.
+- Flat timing's worst hold at FF is +1.5 ps on `top-route-09`, from
+  `u_tile_3_1`'s `chain_out_data[6]` into the drain collector's first
+  stage, one of five endpoints under the flat mend's 2 ps margin that no
+  swap of a top-level cell helps. On `top-route-12` the same paths read
+  -0.37 ps at worst and stopped its flat mend: the tile's fast view gives
+  that output 7.7 ps more clock to output than the tile's own netlist and
+  SPEF, and the ECO, which repairs hold on the views to 10 ps, does not
+  see it (`runs/top-route-12.rst`). Nothing in the flow mends it yet.
 - The ECO gives no route guide to a new pin on a net whose pins changed;
   the route mend mends that afterwards. On `top-route-09` the top's ECO
   route took 2 h 21 min at 12 threads and the mend 2 h 14 min, since their
@@ -151,8 +170,8 @@ Timing is sign-off's unless the run says otherwise. Bench figures are from
   again to avoid DRT-1231. Both stages now also route every scan-enable
   net again from their first attempt, since `top-route-11`'s ECO route
   stopped twice on DRT-1231 at scan-enable pins of untouched flops.
-  `top-route-12`'s ECO route, the first with that setting, ran in one
-  attempt with no such stop. Its fallback step, which routes the scan
+  `top-route-12`'s ECO route and route mend, the first with that
+  setting, each ran in one attempt with no such stop. Its fallback step, which routes the scan
   pins' nets again after a stop on one of them when they were not routed
   again from the start, assigns to the name `scan`, which the settings
   hold as an array, so it would stop with a Tcl error; with the
