@@ -34,8 +34,35 @@ proc extract {database spef} {
 # lay about 20 ps from the mean, and top-route-06's ECO saw input hold
 # 19.6 ps better than sign-off did, so it left 28 input paths missing hold
 # at FF. The SDC is read again whenever the parasitics or the tree change.
+#
+# The tiles' Liberty views carry one clock-to-output table for each pin,
+# from the late analysis, since write_timing_model writes no early one, and
+# the top reads that table for hold as well. On the tile's final database
+# at FF, the early arrival at each of its 137 outputs lay 3.7 to 4.7% under
+# its table (chain_out_data[39]: 166.86 ps against 175.09), and
+# top-route-12's ECO, which repaired hold on the views to its 10 ps target,
+# left u_tile_3_1's chain_out_data[39] at -0.37 ps in flat timing, 9.7 ps
+# under the views' +9.31, where no threshold-voltage swap helped. With the
+# tiles' early cell derate at eco(tile_early_derate) in place of the SDC's
+# 0.95, the views read that path and the three next to it 0.8 to 1.0 ps
+# under flat timing (a trial on top-route-12's route mend; 0.90 read them
+# 0.8 to 0.9 ps over), so the ECO's repairs read the tiles so, and the
+# SDC itself, which sign-off reads, is not changed.
 proc read_sdc_again {} {
+    global eco
     read_sdc $::env(FLOW_SDC)
+    if {[info exists eco(tile_early_derate)]} {
+        set names {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                lappend names [$inst getName]
+            }
+        }
+        if {[llength $names] != $::floorplan(macros)} {
+            utl::error FLW 79 "ECO: [llength $names] tile instances, not $::floorplan(macros)"
+        }
+        set_timing_derate -early -cell_delay $eco(tile_early_derate) [get_cells $names]
+    }
 }
 
 proc report_electrical {name} {

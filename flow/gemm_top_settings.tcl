@@ -112,6 +112,7 @@ set eco(setup_margin)   5     ;# ps of setup slack that the repairs keep for the
 set eco(route_attempts) 4     ;# detailed routes, each after a pin without access (DRT-1231)
 set eco(scan_pins)      {SI SE} ;# scan flops' pins on which the router stopped with DRT-1231 (top-route-05, top-route-11)
 set eco(scan_pins_first) 1    ;# route every net on those pins again from the first attempt
+set eco(tile_early_derate) 0.89 ;# the tiles' early cell derate in the ECO's repairs: their views give the late clock to output (top-route-12)
 # Route mend after the ECO (flow/route_mend.tcl): the router's report that
 # names the nets to route again
 set mend(report)        eco_drc.rpt
