@@ -26,6 +26,15 @@ build of record's route mend, started again at 10:04, came first: the two
 do not fit in the machine's 48 GB together. It starts again from its
 hold-mend database, which the stage stamps keep.
 
+It started again at 11:02, once that route mend had ended, and was
+stopped again at 11:31, 29 minutes in and after the router's first pass
+(22,980 violations, as in the build of record), with no database
+written: the build of record's flat mend had stopped on flat hold at FF,
+and its ECO was run again on commit ``f222c2a`` first, for the same
+reason of memory. The same hold-mend database has given the same routed
+database on three machines, so this route was the least informative of
+the stages left.
+
 Results so far
 --------------
 

@@ -162,7 +162,10 @@ Timing is sign-off's unless the run says otherwise. Bench figures are from
   -0.37 ps at worst and stopped its flat mend: the tile's fast view gives
   that output 7.7 ps more clock to output than the tile's own netlist and
   SPEF, and the ECO, which repairs hold on the views to 10 ps, does not
-  see it (`runs/top-route-12.rst`). Nothing in the flow mends it yet.
+  see it (`runs/top-route-12.rst`). Since commit `f222c2a` the ECO's
+  repairs read the tiles with an early cell derate of 0.89 in place of
+  the SDC's 0.95, under which the views read those paths about 1 ps
+  under flat timing; sign-off's SDC is unchanged.
 - The ECO gives no route guide to a new pin on a net whose pins changed;
   the route mend mends that afterwards. On `top-route-09` the top's ECO
   route took 2 h 21 min at 12 threads and the mend 2 h 14 min, since their
