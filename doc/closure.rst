@@ -384,6 +384,23 @@ passes in both modes at SS and FF: setup +4.9 ps at SS, hold +6.6 ps at
 SS and +1.5 ps at FF, inside the tiles +22.6 ps at SS and +6.9 ps at FF,
 the same in shift as in func.
 
+``top-route-12`` is the top on the content-order flow, built by ``make``
+from an empty build folder (``runs/top-route-12.rst``). Its ECO routed
+in one attempt, with every net on a scan flop's scan input and scan
+enable routed again from the start, and its route mend left 0
+violations; its flat mend then stopped on flat hold at FF, -0.37 ps from
+``u_tile_3_1``'s ``chain_out_data[39]`` into the drain collector's first
+stage, where the views read +9.31 ps. The tile's views carry one
+clock-to-output table a pin, the late one (``write_timing_model`` writes
+no early table), and at FF the early arrival at each of the tile's 137
+outputs lies 3.7 to 4.7% under it. The ECO therefore repairs hold with
+the tiles' early cell derate at 0.89 in place of the SDC's 0.95 (commit
+``f222c2a``); sign-off's SDC, and so sign-off's own reading of the
+views, is unchanged. With that ECO the top reached its final database:
+flat timing passes in both modes, with setup +3.1 ps at SS and hold
++2.9 ps at FF and +9.1 ps at SS, inside the tiles +22.6 ps at SS and
++7.0 ps at FF. Its sign-off run at the top has not run.
+
 Operand fan-out
 ~~~~~~~~~~~~~~~
 

@@ -128,8 +128,8 @@ tree, global route, hold mend and the ECO's repair on one thread. On them:
   one thread writes one of several such orders from run to run
   (``runs/top-cts-repeat-02.rst``). Since commit ``ee9dd16`` the top's
   repairing stages rebuild their databases in an order that follows their
-  content (``runs/canonical-order-01.rst``). No top on that flow has
-  reached its final database: ``top-route-10`` stopped after its detailed
+  content (``runs/canonical-order-01.rst``). Before ``top-route-12`` no top on that flow
+  had reached its final database: ``top-route-10`` stopped after its detailed
   route, ``rebuild-03`` after its hold mend and ``rebuild-04`` after its
   tree as compared; ``top-route-11`` repeated ``top-route-10`` byte for
   byte through the detailed route and stopped there, in its ECO, and
@@ -138,9 +138,12 @@ tree, global route, hold mend and the ECO's repair on one thread. On them:
   ``runs/top-route-11.rst``, ``runs/rebuild-05.rst``). ``top-route-12``,
   with every scan-pin net routed again from the ECO's first attempt,
   routed its ECO and route mend in one attempt each, with no
-  ``DRT-1231`` and 0 violations after the mend, and stopped in the flat
-  mend on flat hold at FF, -0.37 ps at one endpoint that no swap helps
-  (``runs/top-route-12.rst``); ``rebuild-06`` beside it is described in
+  ``DRT-1231`` and 0 violations after the mend; its first flat mend
+  stopped on flat hold at FF (-0.37 ps from a tile output, since the
+  tile's views give the late clock to output), and with the ECO's
+  repairs reading the tiles at an early derate of 0.89 it reached its
+  final database, with flat timing passing in both modes; its sign-off
+  run at the top has not run (``runs/top-route-12.rst``); ``rebuild-06`` beside it is described in
   ``runs/rebuild-06.rst``. On the machine of those two runs a build took
   about 4.5 hours to the route mend.
 - Still open from the list above: the top's register arrivals spread over

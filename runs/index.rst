@@ -319,15 +319,15 @@ Overflow and DRC apply to routed runs only.
      - --
      - 10,329.5 (top's own cells, global route)
    * - top-route-12
-     - 6a6d254 (ECO e37fd88, route mend d8a5b69)
+     - 6a6d254 (ECO e37fd88 and f222c2a, route mend d8a5b69)
      - both
-     - make from an empty build folder on a new machine: tile final 60d46755 and SIGNOFF PASS, 29 passed; top byte for byte top-route-11's through its detailed route (8d6765e8); ECO route and route mend with every scan-pin net routed again from the start, one attempt each, no DRT-1231, 0 violations after the mend (2d65f0f4); stopped in the flat mend on flat hold at FF, -0.37 ps from u_tile_3_1's chain_out_data[39], which no swap mends
-     - +7.1 (ECO, after)
+     - make from an empty build folder on a new machine: tile final 60d46755 and SIGNOFF PASS, 29 passed; top byte for byte top-route-11's through its detailed route (8d6765e8); ECO route and route mend with every scan-pin net routed again from the start, one attempt each, no DRT-1231, 0 violations after the mend; first flat mend stopped on flat hold at FF (-0.37 ps from u_tile_3_1's chain_out_data[39]); ECO again with the tiles' early derate 0.89: final database d66c226d, flat timing passes (hold +2.9 ps at FF), gatesim-flat, targets, top-check and power-sources pass; top sign-off run not run
+     - +3.1 (flat, SS)
      - 0
-     - -0.0 (ECO, on the views); -0.37 (flat, FF)
+     - +2.9 (flat, FF)
      - 0
      - 0 router markers
-     - 10,435.5 (top's own cells, ECO)
+     - 10,472.2 (top's own cells, second ECO)
    * - rebuild-06
      - 6a6d254, later pulled
      - both

@@ -189,3 +189,113 @@ target is the view's, and flat timing reads 0 give or take 2 ps; a
 threshold-voltage swap of the capturing flop does not move it. The top
 stopped here: no ``15_flat_mend.odb``, final database, views, sign-off
 run or project check came from it.
+
+Second ECO, with the tiles' early derate
+----------------------------------------
+
+The tile's view carries one clock-to-output table for each pin, the late
+one; at FF the early arrival at each of the tile's 137 outputs lies 3.7
+to 4.7% under it (``chain_out_data[39]``: 166.86 ps against 175.09 ps in
+a session of the tile's final database with its SPEF, derates off). On
+this top's route-mend database, the views with the tiles' early cell
+derate at 0.89 read ``data[39]``, ``data[6]``, ``data[34]`` and
+``data[4]`` at -1.19, -0.53, -0.57 and -0.41 ps, 0.8 to 1.0 ps under flat
+timing's -0.37, +0.39, +0.41 and +0.53; at 0.90 they read 0.8 to 0.9 ps
+over it. Commit ``f222c2a`` sets that derate in the ECO's session
+(``eco(tile_early_derate) 0.89``), and ``make top-eco`` ran again from
+``12_route.odb`` from 11:32 UTC, with ``rebuild-06``'s detailed route
+stopped to give it the memory.
+
+==================  =======  ===========  ================================================
+Stage               Threads  Time         Result
+==================  =======  ===========  ================================================
+ECO, repair         1        7 min        before: setup +12.8 ps, hold -63.7 ps (the
+                                          derate counted); the clock step as in the
+                                          first ECO; 1,960 instances new or changed,
+                                          14 removed, 3,737 nets to route, 637 made
+                                          anew, 10,788 more nets on scan pins
+ECO, route          12       55 min       one attempt, no ``DRT-1231`` (the router's
+                                          own 54 min, peak 29.3 GB, with CI beside it
+                                          for 30 min); violations 18,482, 2,315, 1,688,
+                                          34, 3, then 2 or 3 to the 64th pass: 3 left,
+                                          on ``clk_balance_net_987`` again; 748,616 um,
+                                          719,317 vias; after: setup +6.6 ps, hold
+                                          -0.8 ps (derate counted), 0 slew
+                                          violations, 86,373 instances;
+                                          ``13_eco.odb`` ``8fd81236...``
+==================  =======  ===========  ================================================
+
+The worst hold after it is the checksum lane's
+``stage_column_q[0][3]`` into ``stage_column_q[0][11]`` (-0.77 ps), which
+the first flat mend took to +12.08 ps with one swap; the worst from a
+tile is ``u_tile_3_1`` into ``data[97]`` at +2.12 ps with the derate
+counted.
+
+==================  =======  ===========  ================================================
+Stage               Threads  Time         Result
+==================  =======  ===========  ================================================
+route mend          12       59 min       12:36 to 13:35 UTC, one attempt, no
+                                          ``DRT-1231`` (the router's own 46 min, peak
+                                          29.1 GB); ``clk_balance_net_987`` made anew,
+                                          11,069 more nets on scan pins; violations
+                                          15,380, 1,588, 958, 3, 0; 748,639 um,
+                                          719,775 vias; ``14_route_mend.odb``
+                                          ``2d9a0ad5...``
+flat mend           4        2 min        passes in every session: 1 hold endpoint
+                                          under 2 ps at FF (the first ECO's had 33),
+                                          11 setup endpoints under 3 ps at SS; 12
+                                          swaps, no wire moved; after them flat setup
+                                          +3.08 ps at SS, hold +2.95 ps at FF and
+                                          +9.12 ps at SS, in func and shift;
+                                          ``15_flat_mend.odb`` ``d66c226d...``
+final               8        3 min        setup +12.0 ps, hold +2.9 ps on the flow's
+                                          SDC; 334,886 instances with fill
+==================  =======  ===========  ================================================
+
+.. code-block:: text
+
+   route mend: 0 violations after 1 attempts
+   flat-mend func fast: 1 hold endpoints below 2 ps
+   flat-mend func fast: after 12 swaps: setup WNS 175.40 ps, hold WNS 2.95 ps
+   flat-mend func fast: PASS
+   flat-mend func slow: after 12 swaps: setup WNS 3.08 ps, hold WNS 9.12 ps
+   flat-mend func slow: PASS
+   final: setup WNS 12.0 ps, TNS 0.0 ps, hold WNS 2.9 ps, 334886 instances, cell area 66270.9 um2
+
+With the tiles' early derate in the ECO, the paths out of the tiles that
+stopped the first flat mend no longer stand under its margin, and the top
+reached its final database: the first top on the content-order flow to
+do so.
+
+Checks on the final database
+----------------------------
+
+From 13:40 UTC, side by side on the final databases:
+
+- ``make flat-timing``: all four sessions pass, every loaded driver
+  annotated, every register clocked, no endpoint unconstrained.
+
+  =========  ===============  ===============  ==================
+  Run        Setup            Hold             Hold inside tiles
+  =========  ===============  ===============  ==================
+  func SS    +3.1 ps          +9.1 ps          +22.6 ps
+  func FF    +175.4 ps        +2.9 ps          +7.0 ps
+  shift SS   +5.39 ns         +9.1 ps          +22.6 ps
+  shift FF   +5.64 ns         +2.9 ps          +7.0 ps
+  =========  ===============  ===============  ==================
+
+- ``make gatesim-flat GATESIM_JOBS=5`` on the top's and the tile's final
+  netlists: ``gatesim: 60 runs, 0 failed, 345 complete cases with 150400
+  drain beats and 8160 status words``, the runs of ``test=drain_clear``
+  with ``case=drain_first`` among them; ``gatesim-flat: PASS``.
+- ``make targets``: ``check_targets: pass, 7 targets met`` at both levels
+  (SLVT 18.5% of the top's cells, operand reach 4 stages, routing to M7,
+  channels 11.874 to 11.922 um).
+- ``make top-check`` (``check_floorplan: pass``) and ``make
+  power-sources`` (the bumps that the configuration lists equal those
+  that the grid gives) pass.
+
+Not run in this sitting: ``signoff run`` at the top (about an hour on
+this machine, and the committed top views are still ``top-route-09``'s,
+so ``rebuilt`` would compare against those), ``make views``, the scan
+shifts and ``make reset-x``. The top is not signed off.

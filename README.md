@@ -82,13 +82,20 @@ checks pass, and no such run has passed yet:
     `top-route-11`'s through the detailed route; its ECO route and route
     mend, with every net on a scan flop's scan input and scan enable
     routed again from the first attempt, each ran in one attempt with no
-    `DRT-1231`, and the mend left 0 violations; it stopped in the flat
-    mend, on flat hold at FF of -0.37 ps at
+    `DRT-1231`, and the mend left 0 violations. Its first flat mend
+    stopped on flat hold at FF of -0.37 ps at
     `u_drain_collector/g_column[1].g_stage[0].data[39]`, fed by
-    `u_tile_3_1`'s `chain_out_data[39]`, which no threshold-voltage swap
-    mends; the tile's fast view gives that output 7.7 ps more clock to
-    output than the tile's own netlist, so the ECO's 10 ps hold target on
-    the views leaves about 0 flat (`runs/top-route-12.rst`);
+    `u_tile_3_1`'s `chain_out_data[39]`: the tile's views give the late
+    clock to output, which the top reads for hold too. With the ECO run
+    again on commit `f222c2a`, whose repairs read the tiles with an
+    early derate of 0.89, the route mend left 0 violations, the flat mend
+    passed with 12 swaps, and the top reached its final database, the
+    first on the content-order flow: flat timing passes in both modes at
+    SS and FF (setup +3.1 ps at SS, hold +2.9 ps at FF), and `make
+    gatesim-flat` (60 runs, `drain_first` among them), `make targets`,
+    `make top-check` and `make power-sources` pass on it. Its sign-off
+    run at the top, `make views`, the scan shifts and `make reset-x` have
+    not run on it (`runs/top-route-12.rst`);
   - `rebuild-06`, a clean clone beside it (`runs/rebuild-06.rst`).
 
   The committed views are still `top-route-09`'s, which that flow does not
