@@ -294,8 +294,17 @@ From 13:40 UTC, side by side on the final databases:
 - ``make top-check`` (``check_floorplan: pass``) and ``make
   power-sources`` (the bumps that the configuration lists equal those
   that the grid gives) pass.
+- ``make scan-shift-tile`` on the tile's final netlist: ``scan-shift:
+  PASS, 2 chains`` (1,751 flops each).
 
-Not run in this sitting: ``signoff run`` at the top (about an hour on
-this machine, and the committed top views are still ``top-route-09``'s,
-so ``rebuilt`` would compare against those), ``make views``, the scan
-shifts and ``make reset-x``. The top is not signed off.
+The top's hand-off views, written from the final database
+(``build/handoff/gemm_top/``), differ from the committed
+``views/gemm_top/`` ones, which are ``top-route-09``'s, in all four
+files: 112 changed lines of the LEF and about 4,260 of each Liberty file.
+
+Not run in this sitting: ``signoff run`` at the top (2 h 18 min at 6
+jobs for ``top-route-09`` on an earlier machine; the committed top views
+are still ``top-route-09``'s, so ``rebuilt`` would compare against
+those), ``make views`` and
+``make reset-x`` (``reset-x: PASS`` in CI on ``6030dc1``, on the RTL).
+The top is not signed off.
