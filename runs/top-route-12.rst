@@ -296,8 +296,8 @@ From 13:40 UTC, side by side on the final databases:
   that the grid gives) pass.
 - ``make scan-shift-tile`` on the tile's final netlist: ``scan-shift:
   PASS, 2 chains`` (1,751 flops each).
-- ``make scan-shift-top`` started at 13:46 UTC and had not ended when
-  the sitting closed, so it has no result.
+- ``make scan-shift-top`` on the top's and the tile's final netlists,
+  13:46 to 14:07 UTC: ``scan-shift: PASS, 38 chains``.
 
 The top's hand-off views, written from the final database
 (``build/handoff/gemm_top/``), differ from the committed

@@ -93,9 +93,9 @@ checks pass, and no such run has passed yet:
     first on the content-order flow: flat timing passes in both modes at
     SS and FF (setup +3.1 ps at SS, hold +2.9 ps at FF), and `make
     gatesim-flat` (60 runs, `drain_first` among them), `make targets`,
-    `make top-check`, `make power-sources` and the tile's scan shift
-    pass on it. Its sign-off run at the top, `make views` and the top's
-    scan shift have not run to a result on it (`runs/top-route-12.rst`);
+    `make top-check`, `make power-sources` and both scan shifts pass on
+    it. Its sign-off run at the top and `make views` have not run on it
+    (`runs/top-route-12.rst`);
   - `rebuild-06`, a clean clone beside it (`runs/rebuild-06.rst`).
 
   The committed views are still `top-route-09`'s, which that flow does not
